@@ -1,0 +1,254 @@
+.. ============================================================================
+.. interface.rst : Oolong-PIE ports, registers and handshakes
+.. ============================================================================
+
+===========================
+Oolong-PIE Interface
+===========================
+
+1 Overview
+==========
+
+This document gives what is seen at the ports and registers of
+``oolong_pie``, fully enough to verify the block from. Records and
+arithmetic are those of the Oolong-PIE Block Specification, sections 2 and 3.
+Every stream port uses a valid and ready pair. A word is transferred on a
+rising edge of ``clk`` where both are 1. Once the block raises a valid, it
+holds the valid and the data until the transfer. The block may raise a
+ready without a valid, and its ready does not depend on the valid in the
+same cycle.
+
+2 Ports
+=======
+
+The top ports are grouped by interface in the table below.
+
+==========================  =====  ======  =========  ==========  ================
+Port                        Dir    Width   Edge       Clock       External delay
+==========================  =====  ======  =========  ==========  ================
+``clk``                     in     1       southwest
+``cfg_clk``                 in     1       south
+``rst_n``                   in     1       south      async
+``cfg_rst_n``               in     1       south      async
+``atom_in_data``            in     128     west       clk         410 ps
+``atom_in_valid``           in     1       west       clk         410 ps
+``atom_in_ready``           out    1       west       clk         410 ps
+``force_out_data``          out    114     east       clk         450 ps
+``force_out_valid``         out    1       east       clk         450 ps
+``force_out_ready``         in     1       east       clk         450 ps
+``load_data``               in     128     north      clk         360 ps
+``load_valid``              in     1       north      clk         360 ps
+``load_ready``              out    1       north      clk         360 ps
+``unload_data``             out    128     north      clk         360 ps
+``unload_valid``            out    1       north      clk         360 ps
+``unload_ready``            in     1       north      clk         360 ps
+``reg_req``                 in     1       south      cfg_clk     2.0 ns
+``reg_write``               in     1       south      cfg_clk     2.0 ns
+``reg_addr``                in     12      south      cfg_clk     2.0 ns
+``reg_wdata``               in     32      south      cfg_clk     2.0 ns
+``reg_ack``                 out    1       south      cfg_clk     2.0 ns
+``reg_rdata``               out    32      south      cfg_clk     2.0 ns
+``scan_en``                 in     1       south      static
+``test_mode``               in     1       south      static
+``scan_in``                 in     72      south      shift
+``scan_out``                out    72      south      shift
+==========================  =====  ======  =========  ==========  ================
+
+External delays count from the mean clock arrival at the block's own port
+registers, so the registers of the neighbouring block must be clocked at
+that same latency. Chip integration receives the latency at each corner
+with the timing views. The minimum external delay is 0 ps on every port.
+
+Scan ports ``scan_in[8t+c]`` and ``scan_out[8t+c]`` serve chain c of tile
+t. Ports 64 to 70 serve the top's ``clk`` chains and port 71 its
+``cfg_clk`` chain. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1
+and both clocks run at 100 MHz. In ``func`` mode both are 0.
+
+3 Streams
+=========
+
+3.1 Atom stream in (west)
+-------------------------
+
+``atom_in_ready`` is 1 only during step 2 of a pass of a run (Block
+Specification, section 4), while the tiles have room. Each accepted record
+is broadcast to every tile. The record flagged last ends the stream of its
+pass. The next pass then reads its stored atoms, and ``atom_in_ready`` stays
+0 for about 36 cycles. After the last pass of a run, ``atom_in_ready`` stays
+0 until the next ``START``.
+
+3.2 Force stream out (east)
+---------------------------
+
+Each accepted atom record gives one force result, in the order accepted,
+with the index of that record. ``force_out_ready`` may stay 0 for any time.
+The block then stops accepting atoms once its buffers are full, and loses
+nothing.
+
+3.3 Atom memory load (north)
+----------------------------
+
+Each record accepted on ``load_data`` is written into the stored-atom memory
+as stored atom i, where i is the load pointer, and the pointer then
+advances by one, wrapping from 1023 to 0. The pointer is 0 after a reset of
+the ``clk`` domain and after a ``LOAD_RESTART`` command. ``load_ready`` is 0
+while a run is active, so a load never overwrites a block that the run has
+yet to read.
+
+3.4 Force memory unload (north)
+-------------------------------
+
+An ``UNLOAD`` command sends the 1,024 force-sum words on ``unload_data`` in
+the order of the atom index, word i holding the sums of stored atom i.
+``unload_valid`` is 0 at all other times.
+
+4 Register Port
+===============
+
+4.1 Handshake
+-------------
+
+The register port is a four-phase request and acknowledge on ``cfg_clk``.
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, and holds them until ``reg_ack`` is 1. It then lowers
+``reg_req`` and waits for ``reg_ack`` to fall before the next request.
+``reg_rdata`` is valid for a read while ``reg_ack`` is 1. The request and
+acknowledge each cross through two flops, so an access takes about 6
+``cfg_clk`` cycles when the block is idle.
+
+Every write is held, with ``reg_ack`` at 0, until the block is idle: no run
+is active, no clear and no unload is in progress. A write during a pass
+therefore never changes a pair in flight, and commands are ordered after
+the run that precedes them. Reads are never held. A read returns the value
+of the register when the access is performed.
+
+4.2 Registers
+-------------
+
+Addresses count 32-bit words. Fields not listed read as 0 and are ignored
+on a write. Addresses not listed read as 0 and ignore writes. The registers
+are listed below.
+
+=========  ==============  ======  =========  ===========================================
+Address    Name            Access  Reset      Fields
+=========  ==============  ======  =========  ===========================================
+0x000      ``ID``          RO      constant   31:0 = 0x50494501
+0x001      ``CONTROL``     WO      \-         0 ``START``, 1 ``CLEAR``, 2 ``UNLOAD``,
+                                              3 ``LOAD_RESTART``; reads as 0
+0x002      ``STATUS``      RO      0          0 run active, 1 clear active, 2 unload
+                                              active
+0x003      ``RUN``         RW      0          4:0 first block, 15:8 pass count
+0x004      ``CUTOFF_SQ``   RW      kept       17:0 coarse squared cutoff
+0x005      ``NEAR_SQ``     RW      kept       17:0 coarse squared near radius
+0x008      ``BOX_LO_X``    RW      kept       23:0
+0x009      ``BOX_LO_Y``    RW      kept       23:0
+0x00A      ``BOX_LO_Z``    RW      kept       23:0
+0x00C      ``BOX_HI_X``    RW      kept       23:0
+0x00D      ``BOX_HI_Y``    RW      kept       23:0
+0x00E      ``BOX_HI_Z``    RW      kept       23:0
+0x010      ``PASS_DONE``   RO      0          8:0 passes written back in the current
+                                              or last run
+0x011      ``LOAD_PTR``    RO      0          9:0 load pointer
+0x100+s    ``NARROW_s``    WO      kept       15:0 a, 31:16 b of narrow segment s (0-7)
+0x200+2s   ``NEAR_A_s``    WO      kept       23:0 a of near segment s (0-15)
+0x201+2s   ``NEAR_BC_s``   WO      kept       15:0 b, 31:16 c of near segment s
+=========  ==============  ======  =========  ===========================================
+
+Registers marked kept are not changed by a reset. Their value after power-up
+is unknown until written. A write that sets more than one command bit
+performs only the lowest of them. ``START`` with a pass count of 0 does
+nothing.
+
+5 Resets
+========
+
+5.1 ``rst_n`` alone
+-------------------
+
+While the ``clk`` domain is in reset, ``atom_in_ready``, ``load_ready``,
+``unload_valid`` and ``force_out_valid`` are 0, and a register access waits
+for the release. A run, a clear or an unload in progress is abandoned, and
+atoms and forces in flight are lost. The stored-atom memory keeps its
+contents. A force-sum word that was being updated may hold its old or its
+new value. ``RUN``, ``STATUS``, ``PASS_DONE`` and ``LOAD_PTR`` return to 0.
+
+The ``clk`` side of the register crossing is not reset by ``rst_n``. An
+access acknowledged before the reset stays acknowledged until ``reg_req``
+falls. An access pending over the reset is performed exactly once after the
+release. An access may start in the first ``cfg_clk`` cycle after the
+release, and is performed once the synchronized reset has released.
+
+5.2 ``cfg_rst_n`` alone
+-----------------------
+
+While the ``cfg_clk`` domain is in reset, ``reg_ack`` and ``reg_rdata`` are
+0. The ``clk`` domain keeps running. An access whose request overlaps
+``cfg_rst_n`` may have taken effect, at most once. If ``reg_req`` is still
+1 after the release, ``reg_ack`` rises again for that same access.
+
+6 Meeting Requests
+==================
+
+Where two requests can meet on one address or resource, the outcome is
+given in the table below.
+
+======================================  ==========================================
+Case                                    Outcome
+======================================  ==========================================
+Table, radius or box write during a     Held until the run has ended. The pass
+pass                                    in flight uses the old values and the
+                                        next run the new ones.
+``START`` during a run                  Held until the run has ended, then
+                                        starts a new run.
+Load while a pass reads the             ``load_ready`` is 0 for the whole run.
+stored-atom memory
+``UNLOAD`` during a run or during a     Held until the last force-sum write of
+sum write-back                          the run. The unload sees every sum.
+``CLEAR`` during a run                  Held until the last force-sum write of
+                                        the run, then clears every word.
+``START`` during a clear or unload      Held until it has finished.
+Read during a pass                      Performed at once. ``STATUS`` and
+                                        ``PASS_DONE`` show the state at that
+                                        cycle.
+Access in the first cycle after a       Performed once the synchronized reset
+reset                                   has released (section 5).
+Two passes with the same sum bank       The first atom of the later pass waits
+                                        until the earlier pass's sums have
+                                        left the tile.
+======================================  ==========================================
+
+7 Tile Ports
+============
+
+The tile ``pie_tile`` is hardened once and placed eight times. All eight
+instances share one pin order on the spine edge. Its ports are listed below.
+Every output is driven by a register, and every input is captured by a
+register, except ``rst_n`` and the scan ports.
+
+=====================  =====  ======  ===========================================
+Port                   Dir    Width   Meaning
+=====================  =====  ======  ===========================================
+``clk``                in     1       clock
+``rst_n``              in     1       synchronous reset from the top, active low
+``tile_id``            in     3       tied at the top, 0 to 7
+``broadcast_valid``    in     1       a broadcast word is present
+``broadcast_kind``     in     1       0 streamed atom, 1 control word
+``broadcast_data``     in     128     the word (Block Specification, 2.3)
+``broadcast_stop``     out    1       input FIFO filling, at most 6 more words
+``partial_valid``      out    1       a partial is present, spends a credit
+``partial_kind``       out    1       0 streamed-atom partial, 1 stored-atom sum
+``partial_data``       out    96      fx, fy, fz
+``partial_credit``     in     1       returns one credit
+``xbar_out_valid``     out    1       out leg word present (edge 0)
+``xbar_out_data``      out    110     out leg word
+``xbar_in_valid``      in     1       in leg word present (captured at edge 4)
+``xbar_in_data``       in     110     in leg word
+``scan_en``            in     1       scan shift enable
+``test_mode``          in     1       test mode
+``scan_in``            in     8       scan chain inputs
+``scan_out``           out    8       scan chain outputs
+=====================  =====  ======  ===========================================
+
+A tile sends one partial for every streamed atom, in stream order, and the
+four stored-atom sums of a pass, slot 0 first, after the partial of the
+pass's last atom.
