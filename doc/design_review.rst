@@ -1,0 +1,158 @@
+.. ============================================================================
+.. design_review.rst : review findings against the plan
+.. ============================================================================
+
+=============================
+Oolong-PIE Design Review
+=============================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below is a concrete case that broke
+the plan as first written. The plan was changed for each, and each has a
+test or a run that covers it. A second reading of the plan gave the cases
+S1 to S3, which were added to the specification and the testbench.
+
+Bench runs are named by their ``+test`` argument. Status figures come from
+the runs listed in runs/README.rst.
+
+2 Findings
+==========
+
+The findings are listed below with their severity, the change made and the
+test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Flow control counted atoms while the queues fill by pairs. Eight atoms
+       in flight that each keep four far pairs bring 32 pairs into a queue
+       with 8 free entries, pairs are lost and the window never drains.
+     - high
+     - 12-entry input FIFO in each tile with ``broadcast_stop`` raised from
+       its fill level. The filter takes an atom only while both pair
+       queues have four free entries.
+     - ``cluster`` run: one tile keeps all four pairs far, then near, for at
+       least 64 atoms in a row, every force checked. Queue overflow
+       assertions in the tile.
+   * - R2
+     - A window of about 20 atoms is shorter than the near round trip of
+       about 30 cycles, which limits the block to 0.4 to 0.6 atoms a cycle.
+     - high
+     - 40-entry window, accumulation re-estimated.
+     - ``workload`` run, ``atoms_per_cycle`` against the specification's
+       0.95.
+   * - R3
+     - Back-to-back passes shared one bank of stored-atom sums, so late near
+       results of pass n were subtracted into the reloaded slots of pass
+       n+1. Loading 32 stored atoms also takes at least 32 cycles.
+     - high
+     - Two banks chosen by pass parity, slots reloaded behind the last atom
+       of a pass, gap of at most 40 cycles, reference passes of 1,024 atoms.
+     - ``back_to_back`` run, every stored-atom sum checked in the force-sum
+       memory. ``workload`` figure.
+   * - R4
+     - A table write reached column 0 three cycles before column 3, so near
+       pairs of one streamed atom used different coefficients. A box change
+       after loading made two nodes drop the same pair.
+     - high
+     - Table, radius and box writes are held until no run is active, and
+       ``reg_ack`` waits with them.
+     - ``registers`` run: writes issued in mid-pass, the pass checked
+       against the old values and the next against the new.
+   * - R5
+     - A register access across a reset of one domain could run zero, one
+       or two times, depending on where the acknowledge was lost.
+     - medium
+     - The ``clk`` side of the crossing is not reset by ``rst_n`` and
+       follows ``reg_req``. A pending access is performed once after the
+       release. An access that overlaps ``cfg_rst_n`` may have taken effect,
+       as the interface states.
+     - ``reset_clk`` and ``reset_cfg`` runs, each reset alone in mid-traffic
+       and mid-access, with an access in the first cycle after release.
+   * - R6
+     - Popping all eight tiles at once is a loop across 320 um of spine in
+       one cycle. Registered, it releases one atom every two cycles.
+     - medium
+     - 4-entry FIFO per tile at the reduction, with credits on
+       ``partial_credit``.
+     - ``workload`` figure. ``backpressure`` run with ``force_out_ready``
+       held low and toggling.
+   * - R7
+     - Stored atoms adjacent in a sorted memory landed in one tile, so one
+       tile kept four pairs while the others kept none.
+     - medium
+     - Stored atom ``32b + j`` goes to tile ``j mod 8``.
+     - ``sorted`` run, which prints its throughput.
+   * - R8
+     - A group of four SRAMs draws 32 mW over about 90 by 84 um, about
+       4.2 W/mm2, which scales to about 3.4% of drop against a 2.4% share.
+     - high
+     - 3% split as 0.5% in the tile and 2.5% at the top, bump sources
+       shaped as 16 um pads, full-width M8 and M9 straps over each group,
+       groups split into pairs if they still read over.
+     - IR on the first top floorplan with 8 mW per SRAM, then the sign-off
+       IR check at both levels.
+   * - R9
+     - The tile's registers alone came to about 6,600 flops, so the planned
+       cell area and chain count could not hold the tile.
+     - medium
+     - Tile outline, die, leg length and clock trunk re-derived from the
+       first synthesis. 8 scan chains per tile.
+     - First synthesis cell count (runs/). Floorplan check of utilization
+       and aspect ratio.
+   * - R10
+     - The kit's SRAM model ORs each write into the old word, so a clear
+       does nothing and every sum write-back is wrong in simulation.
+     - medium
+     - The project's own model with true writes, used in every simulation
+       and named as the macro's model in sign-off.
+     - ``sweeps`` run: clear, two runs, unload of every sum.
+   * - R11
+     - With ``scan_en`` held at 1 in the flow, the ICG passes no clock edge
+       in the timer, so gated flops go untimed and unrepaired in shift.
+     - medium
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The
+       sign-off SDCs set them by case analysis.
+     - Sign-off timing in the ``shift`` mode at both levels.
+   * - R12
+     - With a periodic frame, atoms at both ends of the coordinate range are
+       neighbours, but the box distances do not wrap and both nodes drop
+       the pair.
+     - medium
+     - Coordinates are in the node's local frame and never wrap.
+     - Model tests of neighbouring nodes. ``edges`` run with atoms on each
+       box face and at both ends of the range.
+   * - S1
+     - With ``force_out_ready`` held low near the end of a pass, pass n's sums
+       wait in their bank while a short pass n+1 and the start of pass n+2
+       fit in the window. Pass n+2 then subtracts into the same bank.
+     - high
+     - The filter holds the first atom of a pass until the bank of the same
+       parity has been sent and cleared.
+     - ``back_to_back`` run with a 10-atom pass, and ``backpressure``.
+   * - S2
+     - Port delays had no clock reference. Counted from the ``clk`` pin, the
+       east outputs miss by about 90 ps, and a chip that clocks the
+       neighbour at pin time fails in silicon.
+     - medium
+     - External delays count from the mean clock arrival at the block's
+       port registers (``at_mean_arrival``). The interface states it and the
+       timing views carry the latency for chip integration.
+     - Sign-off ``sdc`` and ``clocks`` checks at both levels.
+   * - S3
+     - Unload, clear and load were not ordered against a running pass, so an
+       unload could read sums before the run had added them.
+     - medium
+     - Every register write is held until no run, clear or unload is
+       active, and ``load_ready`` is 0 during a run.
+     - ``registers`` run: UNLOAD, CLEAR and START written during a run.
