@@ -1,0 +1,52 @@
+# ============================================================================
+# setup.tcl : pie_tile design, views and layout settings
+# ============================================================================
+
+source flow/lib/views.tcl
+source flow/lib/stages.tcl
+
+set design pie_tile
+set build  $::env(FLOW_BUILD)
+set sdc    constraints/pie_tile.flow.sdc
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# RVT only for the ICGx1_ASAP7_75t_R that pie_clock_gate instantiates
+set libraries {
+  {L  {SEQ INVBUF SIMPLE AO OA}}
+  {SL {SEQ INVBUF SIMPLE AO OA}}
+  {R  {SEQ}}
+}
+
+# Plain flops, latches and other gates than the wrapper's stay out of repair.
+# Scan flops may change size.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFF* DHL* DLL* SDFL* ICG*
+  *_ASAP7_75t_R
+}
+
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization  0.58
+set aspect       1.5
+set core_margins {2.16 1.08 1.08 1.08}
+set tap_distance 25
+
+# Power straps on M5, which are the block's supply pins
+set strap_width   0.12
+set strap_spacing 0.072
+set strap_pitch   5.4
+set strap_offset  1.35
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.65
+set scan_chains   8
