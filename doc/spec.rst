@@ -346,3 +346,80 @@ own flops form 7 chains in the ``clk`` domain and one in the ``cfg_clk``
 domain. The reset synchronizers stay out of the chains and are bypassed by
 ``test_mode``. Clock gates are ASAP7 ICG cells behind ``pie_clock_gate``,
 with the test enable on ``scan_en``.
+
+7 Timing Budget
+===============
+
+7.1 Period
+----------
+
+The ``clk`` period of 909 ps at SS, 0.63 V, 100 C is shared as below. The
+logic figure is what a stage may hold before the 5% data derate.
+
+==========================================  ==========
+Item                                        ps
+==========================================  ==========
+Period                                      909
+Setup uncertainty (3%)                      27
+Scan flop clock to output, derated          95
+Setup time                                  30
+Clock OCV on the unshared tree              12
+Logic, before the 5% derate                 about 710
+==========================================  ==========
+
+Multipliers of 18 bits or more therefore take two stages, and no stage
+holds more than one multiply or one 32-bit add. A crossbar leg has a full
+cycle for about 170 um of wire, which takes 100 to 130 ps with repeaters.
+
+7.2 Queues and window
+---------------------
+
+The near round trip sets the window. A near pair spends about 3 cycles in
+the filter, 4 on the forward path, the latency of the full-precision
+pipeline, one in the out-leg register, 4 on the return path and about 2 in
+the accumulation. With a pipeline of about 15 stages this is about 30
+cycles, and the atoms waiting in the near queue behind a busy out leg add a
+few more. A window of 40 atoms covers it with margin. The pair queues hold
+at least 8 pairs, so that the filter can take an atom with four pairs while
+the previous atom's pairs are still queued.
+
+7.3 Flow control
+----------------
+
+A word broadcast from column 0 reaches column c after c + 1 register
+stages, and ``broadcast_stop`` returns through one register in the tile and
+one in the spine. At most 6 words can arrive after a tile raises the stop,
+so the stop is raised at a fill level of 6 of the 12 entries.
+
+8 Clocking
+==========
+
+``clk`` enters at the southwest corner pin. A trunk on M6 and M7 runs to the
+center of the spine, and a balanced tree there feeds the eight tile clock
+pins and the spine's own registers. The tile tree is built once and the
+top tree allows for its insertion delay. The budget from the corner pin to
+any flop is 595 ps, shared as below.
+
+==========================================  ==========
+Segment                                     ps
+==========================================  ==========
+Trunk, about 250 um                         about 150
+Spine tree to the tile pins                 about 100
+Tile tree, pin to flop                      about 250
+Margin                                      about 95
+==========================================  ==========
+
+Skew is held within 100 ps over all flops of both levels. ``cfg_clk`` feeds
+only the register port's front end and needs no trunk.
+
+9 Power
+=======
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The tile takes 0.5% from its M5 pins to its cells and the
+top 2.5% from the bumps to the tile pins and SRAMs. Each SRAM is taken at
+8 mW. A group of four SRAMs draws 32 mW over about 90 by 84 um, about
+4.2 W/mm2, twice the die's average, so the top grid carries full-width M8
+and M9 straps over each group. The chip feeds each rail from bumps on M9 at
+a 50 um pitch, and the drop analysis takes each bump as points along the
+straps under a 16 um pad.
