@@ -1,0 +1,761 @@
+# ============================================================================
+# make_cases.py : generator of the bench's input and expected files
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+from pie_model import (Atom, Settings, run_block, pair_test, pack_atom, write_hex,
+                       register_word, run_write, tile_pair_counts, pairs_by_position,
+                       near_segment, narrow_segment, coarse_distance_sq, manhattan_keeps,
+                       hex_digits, BLOCK_ATOMS, MEMORY_ATOMS, TILES, COORD_MASK, DIFF_LIMIT,
+                       ATOM_BITS, RESULT_BITS, SUM_BITS)
+from pie_kernel import reference_settings
+
+HOME_INDICES       = range(0x100, 0x20000)
+IMPORTED_INDICES   = range(0x20000, 0x40000)
+IMPORT_SHELL       = 98304
+WORKLOAD_LENGTH    = 1024
+WORKLOAD_PADDING   = 4
+PAIRS_PER_ATOM     = 8
+NEAR_PER_ATOM      = 2
+FAR_TILE_TOLERANCE = 8
+HOME_SHARE         = 64
+IMPORTED_POOL      = 1500
+
+
+# ============================================================================
+# Atom sources
+# ============================================================================
+class Source:
+    """Random atoms, each drawn with an index not drawn before."""
+
+    def __init__(self, seed, settings):
+        self.rng = random.Random(seed)
+        self.settings = settings
+        self.home_indices = self.rng.sample(HOME_INDICES, 4096)
+        self.imported_indices = self.rng.sample(IMPORTED_INDICES, 8192)
+
+    def charge(self):
+        return self.rng.randint(-1000, 1000)
+
+    def type(self):
+        return self.rng.randint(1, 63)
+
+    def home_index(self):
+        return self.home_indices.pop()
+
+    def imported_index(self):
+        return self.imported_indices.pop()
+
+    def home(self, lo=None, hi=None):
+        lo = lo or self.settings.box_lo
+        hi = hi or self.settings.box_hi
+        position = [self.rng.randrange(lo[axis], hi[axis]) for axis in range(3)]
+        return Atom(*position, self.charge(), self.type(), self.home_index())
+
+    def imported(self, shell=IMPORT_SHELL):
+        lo = self.settings.box_lo
+        hi = self.settings.box_hi
+        while True:
+            position = [self.rng.randrange(max(lo[axis] - shell, 0), min(hi[axis] + shell, COORD_MASK + 1))
+                        for axis in range(3)]
+            if any(not lo[axis] <= position[axis] < hi[axis] for axis in range(3)):
+                return Atom(*position, self.charge(), self.type(), self.imported_index())
+
+    def padding_like(self, atom):
+        return Atom(atom.x, atom.y, atom.z, self.charge(), 0, self.imported_index())
+
+
+def with_index(atom, index):
+    return Atom(atom.x, atom.y, atom.z, atom.charge, atom.type, index, atom.last)
+
+
+def finish_pass(records):
+    records = [record.with_last(False) for record in records]
+    records[-1] = records[-1].with_last(True)
+    return records
+
+
+def block_atoms(stored, block):
+    return stored[BLOCK_ATOMS * block:BLOCK_ATOMS * (block + 1)]
+
+
+def score(s, targets, settings):
+    kept = 0
+    near = 0
+    for t in targets:
+        kind = pair_test(s, t, settings.cutoff_sq, settings.near_sq, settings.box_lo, settings.box_hi)
+        if kind:
+            kept += 1
+            near += kind == "near"
+    return kept, near
+
+
+def tile_score(s, targets, settings):
+    """Kept pairs, near pairs and far pairs of each tile."""
+    figures = [0] * (2 + TILES)
+    for j, t in enumerate(targets):
+        kind = pair_test(s, t, settings.cutoff_sq, settings.near_sq, settings.box_lo, settings.box_hi)
+        if kind:
+            figures[0] += 1
+            if kind == "near":
+                figures[1] += 1
+            else:
+                figures[2 + j % TILES] += 1
+    return figures
+
+
+def inside(atom, settings):
+    return all(lo <= p < hi for p, lo, hi in zip(atom.position, settings.box_lo, settings.box_hi))
+
+
+def morton(atom):
+    key = 0
+    for bit in range(24):
+        for axis, coordinate in enumerate(atom.position):
+            key |= ((coordinate >> bit) & 1) << (3 * bit + axis)
+    return key
+
+
+# ============================================================================
+# Exact selection
+# ============================================================================
+def select_exact(rng, scores, initial, targets, tolerances, limit=400000):
+    """Swap pool members until every total is within its tolerance of its target."""
+    chosen = list(initial)
+    chosen_set = set(chosen)
+    others = [number for number in range(len(scores)) if number not in chosen_set]
+    totals = [sum(scores[number][k] for number in chosen) for k in range(len(targets))]
+
+    def error(values):
+        return sum(max(0, abs(value - target) - tolerance)
+                   for value, target, tolerance in zip(values, targets, tolerances))
+
+    current = error(totals)
+    for _ in range(limit):
+        if current == 0:
+            return chosen
+        a = rng.randrange(len(chosen))
+        b = rng.randrange(len(others))
+        old = scores[chosen[a]]
+        new = scores[others[b]]
+        trial = [total - o + n for total, o, n in zip(totals, old, new)]
+        trial_error = error(trial)
+        if trial_error < current:
+            chosen[a], others[b] = others[b], chosen[a]
+            totals, current = trial, trial_error
+    raise RuntimeError(f"pair totals {totals} not within {tolerances} of {targets}")
+
+
+def insert_padding(rng, records, paddings):
+    records = list(records)
+    for padding in paddings:
+        records.insert(rng.randrange(len(records) + 1), padding)
+    return records
+
+
+# ============================================================================
+# Case output
+# ============================================================================
+def write_stored(directory, stored):
+    write_hex(os.path.join(directory, "stored.hex"), [pack_atom(atom) for atom in stored], hex_digits(ATOM_BITS))
+
+
+def write_run(directory, suffix, settings, writes, stored, passes, sums=None):
+    result = run_block(settings, stored, passes, sums)
+    records = [record for stream in passes for record in stream]
+
+    def path(name):
+        return os.path.join(directory, f"{name}{suffix}.hex")
+
+    counts = [len(writes), len(records), len(passes), result.kept, result.near]
+    write_hex(path("regs"), [register_word(address, data) for address, data in writes], hex_digits(44))
+    write_hex(path("stream"), [pack_atom(record) for record in records], hex_digits(ATOM_BITS))
+    write_hex(path("forces"), result.packed_forces(), hex_digits(RESULT_BITS))
+    write_hex(path("sums"), result.packed_sums(), hex_digits(SUM_BITS))
+    write_hex(path("counts"), counts, hex_digits(32))
+    return result
+
+
+def pass_figures(result, passes, pass_number):
+    stream = passes[pass_number]
+    atoms = sum(1 for record in stream if not record.padding)
+    pairs = [pair for pair in result.pairs if pair.pass_number == pass_number]
+    kept = len(pairs)
+    near = sum(1 for pair in pairs if pair.kind == "near")
+    tiles = [far + near_count for far, near_count in tile_pair_counts(result, pass_number)]
+    return {
+        "records": len(stream),
+        "atoms": atoms,
+        "kept": kept,
+        "near": near,
+        "kept_per_atom": kept / atoms,
+        "near_per_atom": near / atoms,
+        "kept_per_record": kept / len(stream),
+        "tile_per_atom": [count / atoms for count in tiles],
+    }
+
+
+# ============================================================================
+# Workload
+# ============================================================================
+def workload_pool(source, stored, imported_count):
+    return list(stored) + [source.imported() for _ in range(imported_count)]
+
+
+def workload_stream(source, settings, stored, block, length, paddings, exact):
+    targets = block_atoms(stored, block)
+    atoms = length - paddings
+    home_count = (atoms * HOME_SHARE) // 100
+    if exact:
+        pool = workload_pool(source, stored, IMPORTED_POOL)
+        scores = [tile_score(atom, targets, settings) for atom in pool]
+        initial = (source.rng.sample(range(MEMORY_ATOMS), home_count)
+                   + source.rng.sample(range(MEMORY_ATOMS, len(pool)), atoms - home_count))
+        far_per_tile = (PAIRS_PER_ATOM - NEAR_PER_ATOM) * atoms // TILES
+        targets_all = [PAIRS_PER_ATOM * atoms, NEAR_PER_ATOM * atoms] + [far_per_tile] * TILES
+        tolerances = [0, 0] + [far_per_tile * FAR_TILE_TOLERANCE // 100] * TILES
+        chosen = select_exact(source.rng, scores, initial, targets_all, tolerances)
+        records = [pool[number] for number in chosen]
+    else:
+        records = (source.rng.sample(stored, home_count)
+                   + [source.imported() for _ in range(atoms - home_count)])
+    source.rng.shuffle(records)
+    pads = [source.padding_like(source.rng.choice(targets)) for _ in range(paddings)]
+    return finish_pass(insert_padding(source.rng, records, pads))
+
+
+def balance_block(source, settings, stored, block):
+    """Order a block so that each tile's four atoms draw about as many far pairs."""
+    probes = (source.rng.sample(stored, 10 * HOME_SHARE)
+              + [source.imported() for _ in range(10 * (100 - HOME_SHARE))])
+    targets = block_atoms(stored, block)
+    load = []
+    for t in targets:
+        far = sum(1 for s in probes
+                  if pair_test(s, t, settings.cutoff_sq, settings.near_sq,
+                               settings.box_lo, settings.box_hi) == "far")
+        load.append(far)
+
+    groups = [[] for _ in range(TILES)]
+    for number in sorted(range(BLOCK_ATOMS), key=lambda n: (-load[n], n)):
+        open_groups = [g for g in range(TILES) if len(groups[g]) < BLOCK_ATOMS // TILES]
+        lightest = min(open_groups, key=lambda g: (sum(load[n] for n in groups[g]), g))
+        groups[lightest].append(number)
+
+    for tile, group in enumerate(groups):
+        for slot, number in enumerate(group):
+            stored[BLOCK_ATOMS * block + TILES * slot + tile] = targets[number]
+
+
+def make_workload(directory, seed=1):
+    settings = reference_settings(first_block=0, pass_count=2)
+    source = Source(seed, settings)
+    stored = [source.home() for _ in range(MEMORY_ATOMS)]
+    for block in (0, 1):
+        balance_block(source, settings, stored, block)
+    passes = [workload_stream(source, settings, stored, block, WORKLOAD_LENGTH, WORKLOAD_PADDING, True)
+              for block in (0, 1)]
+
+    write_stored(directory, stored)
+    result = write_run(directory, "", settings, settings.register_writes(), stored, passes)
+    return {"passes": [pass_figures(result, passes, number) for number in range(2)]}
+
+
+# ============================================================================
+# Cluster
+# ============================================================================
+CLUSTER_TILE  = 5
+CLUSTER_BLOCK = 3
+CLUSTER_RUN   = 80
+
+
+def make_cluster(directory, seed=2):
+    settings = reference_settings(first_block=CLUSTER_BLOCK, pass_count=1)
+    source = Source(seed, settings)
+    rng = source.rng
+    lo = settings.box_lo
+    hi = settings.box_hi
+
+    stored = [source.home() for _ in range(MEMORY_ATOMS)]
+    centre = [lo[axis] + 12000 for axis in range(3)]
+    far_corner_lo = [hi[axis] - 20000 for axis in range(3)]
+    for j in range(BLOCK_ATOMS):
+        number = BLOCK_ATOMS * CLUSTER_BLOCK + j
+        if j % TILES == CLUSTER_TILE:
+            position = [centre[axis] + rng.randrange(-2000, 2000) for axis in range(3)]
+            stored[number] = Atom(*position, source.charge(), source.type(), 1 + j // TILES)
+        else:
+            stored[number] = source.home(far_corner_lo, hi)
+    targets = block_atoms(stored, CLUSTER_BLOCK)
+    cluster = [atom for j, atom in enumerate(targets) if j % TILES == CLUSTER_TILE]
+
+    def cluster_atoms(kind, low, high):
+        found = []
+        while len(found) < CLUSTER_RUN:
+            offset = [rng.randrange(low, high) for _ in range(3)]
+            position = [centre[axis] + offset[axis] for axis in range(3)]
+            atom = Atom(*position, source.charge(), source.type(), source.home_index())
+            kinds = [pair_test(atom, t, settings.cutoff_sq, settings.near_sq, lo, hi) for t in cluster]
+            if all(value == kind for value in kinds) and inside(atom, settings):
+                found.append(atom)
+        return found
+
+    far = cluster_atoms("far", -8000, 90000)
+    near = cluster_atoms("near", -8000, 50000)
+    tail = rng.sample(stored, 61) + [source.imported() for _ in range(35)]
+    rng.shuffle(tail)
+    passes = [finish_pass(far + near + tail)]
+
+    write_stored(directory, stored)
+    result = write_run(directory, "", settings, settings.register_writes(), stored, passes)
+
+    per_position = pairs_by_position(result)
+    longest = {"far": 0, "near": 0}
+    for kind in longest:
+        run = 0
+        for pairs in per_position:
+            mine = [pair for pair in pairs if pair.tile == CLUSTER_TILE and pair.kind == kind]
+            run = run + 1 if len(mine) == 4 else 0
+            longest[kind] = max(longest[kind], run)
+    others = sum(1 for pairs in per_position[:2 * CLUSTER_RUN] for pair in pairs
+                 if pair.tile != CLUSTER_TILE)
+    figures = pass_figures(result, passes, 0)
+    figures.update({"longest_far_run": longest["far"], "longest_near_run": longest["near"],
+                    "other_tile_pairs_in_runs": others})
+    return figures
+
+
+# ============================================================================
+# Sorted memory and stream
+# ============================================================================
+SORTED_BLOCK = 12
+
+
+def make_sorted(directory, seed=3):
+    settings = reference_settings(first_block=SORTED_BLOCK, pass_count=1)
+    source = Source(seed, settings)
+    home = sorted((source.home() for _ in range(MEMORY_ATOMS)), key=morton)
+    base = 0x100
+    stored = [with_index(atom, base + number) for number, atom in enumerate(home)]
+
+    targets = block_atoms(stored, SORTED_BLOCK)
+    pool = workload_pool(source, stored, IMPORTED_POOL)
+    scores = [score(atom, targets, settings) for atom in pool]
+    atoms = WORKLOAD_LENGTH - WORKLOAD_PADDING
+    initial = source.rng.sample(range(len(pool)), atoms)
+    chosen = select_exact(source.rng, scores, initial, [PAIRS_PER_ATOM * atoms], [0])
+    records = sorted((pool[number] for number in chosen), key=morton)
+    pads = [source.padding_like(source.rng.choice(targets)) for _ in range(WORKLOAD_PADDING)]
+    passes = [finish_pass(insert_padding(source.rng, records, pads))]
+
+    write_stored(directory, stored)
+    result = write_run(directory, "", settings, settings.register_writes(), stored, passes)
+
+    figures = pass_figures(result, passes, 0)
+    per_position = pairs_by_position(result)
+    heavy = [len(pairs) >= 16 for pairs in per_position]
+    longest = 0
+    run = 0
+    for flag in heavy:
+        run = run + 1 if flag else 0
+        longest = max(longest, run)
+    full_tiles = sum(1 for pairs in per_position
+                     for tile in range(TILES) if sum(1 for pair in pairs if pair.tile == tile) == 4)
+    figures.update({"heavy_atoms": sum(heavy), "longest_heavy_run": longest,
+                    "tile_atoms_with_four": full_tiles})
+    return figures
+
+
+# ============================================================================
+# Back-to-back passes
+# ============================================================================
+BACK_TO_BACK_LENGTHS = (1024, 10, 30, 200)
+BACK_TO_BACK_FIRST   = 30
+
+
+def make_back_to_back(directory, seed=4):
+    settings = reference_settings(first_block=BACK_TO_BACK_FIRST, pass_count=len(BACK_TO_BACK_LENGTHS))
+    source = Source(seed, settings)
+    stored = [source.home() for _ in range(MEMORY_ATOMS)]
+    passes = []
+    for number, length in enumerate(BACK_TO_BACK_LENGTHS):
+        block = (BACK_TO_BACK_FIRST + number) % 32
+        paddings = 2 if length >= 200 else 0
+        passes.append(workload_stream(source, settings, stored, block, length, paddings, False))
+
+    write_stored(directory, stored)
+    result = write_run(directory, "", settings, settings.register_writes(), stored, passes)
+    return {"passes": [pass_figures(result, passes, number) for number in range(len(passes))]}
+
+
+# ============================================================================
+# Two sweeps
+# ============================================================================
+SWEEP_PASSES = 8
+SWEEP_LENGTH = 40
+
+
+def make_sweeps(directory, seed=5):
+    settings = reference_settings(first_block=0, pass_count=SWEEP_PASSES)
+    source = Source(seed, settings)
+    stored = [source.home() for _ in range(MEMORY_ATOMS)]
+    passes = [workload_stream(source, settings, stored, block, SWEEP_LENGTH, 1, False)
+              for block in range(SWEEP_PASSES)]
+
+    write_stored(directory, stored)
+    first = write_run(directory, "", settings, settings.register_writes(), stored, passes)
+    second = write_run(directory, "2", settings, [run_write(0, SWEEP_PASSES)], stored, passes, first.sums)
+    return {"kept": first.kept, "near": first.near, "kept2": second.kept, "near2": second.near}
+
+
+# ============================================================================
+# Faces and ends of the coordinate range
+# ============================================================================
+EDGES_BOX_LO = (0x000000, 0xFD0000, 0x7F0000)
+EDGES_BOX_HI = (0x030000, 0xFFFFFF, 0x820000)
+
+
+def three_squares(total):
+    for a in range(255, -1, -1):
+        rest = total - a * a
+        if rest < 0:
+            continue
+        for b in range(min(a, 255), -1, -1):
+            left = rest - b * b
+            if left < 0:
+                continue
+            c = int(left ** 0.5)
+            while c * c > left:
+                c -= 1
+            while (c + 1) * (c + 1) <= left:
+                c += 1
+            if c * c == left and c <= b:
+                return (a, b, c)
+    return None
+
+
+def boundary_vectors(limit):
+    """Coarse vectors just below and at or above a radius limit."""
+    below = next(three_squares(total) for total in range(limit - 1, 0, -1) if three_squares(total))
+    above = next(three_squares(total) for total in range(limit, 3 * 255 * 255 + 1) if three_squares(total))
+    return below, above
+
+
+def edges_settings(first_block, pass_count):
+    base = reference_settings()
+    return Settings(cutoff_sq=0x10000, near_sq=0x4000, box_lo=EDGES_BOX_LO, box_hi=EDGES_BOX_HI,
+                    near_table=base.near_table, narrow_table=base.narrow_table,
+                    first_block=first_block, pass_count=pass_count)
+
+
+def clamp(position):
+    return [min(max(value, 0), COORD_MASK) for value in position]
+
+
+def edges_block(source, first_deep_index):
+    rng = source.rng
+    lo = EDGES_BOX_LO
+    hi = EDGES_BOX_HI
+    centre = [(lo[axis] + hi[axis]) // 2 for axis in range(3)]
+
+    def atom(position, index=None, charge=None):
+        return Atom(*clamp(position), source.charge() if charge is None else charge,
+                    source.type(), source.home_index() if index is None else index)
+
+    block = [
+        atom([lo[axis] + 1000 for axis in range(3)], index=first_deep_index),
+        atom([hi[axis] - 1001 for axis in range(3)], index=first_deep_index + 1),
+    ]
+    for axis in range(3):
+        for value in (lo[axis], hi[axis] - 1, hi[axis]):
+            position = [centre[other] + rng.randrange(-3000, 3000) for other in range(3)]
+            position[axis] = value
+            block.append(atom(position))
+    block.append(atom([lo[0], lo[1], lo[2]], index=0))
+    block.append(atom([hi[0] - 1, hi[1] - 1, hi[2] - 1], index=0x3FFFF))
+    block.append(atom([lo[0], hi[1] - 1, lo[2]], charge=-2048))
+    block.append(atom([hi[0] - 1, lo[1], hi[2] - 1], charge=2047))
+    block.append(atom([0, 0, 0]))
+    block.append(atom([COORD_MASK, COORD_MASK, COORD_MASK]))
+    block.append(atom([COORD_MASK, 0, centre[2]]))
+    block.append(atom([centre[0], centre[1], 0]))
+    while len(block) < BLOCK_ATOMS - 2:
+        axis = rng.randrange(3)
+        position = [rng.randrange(lo[other], hi[other]) for other in range(3)]
+        position[axis] = rng.choice((lo[axis] + rng.randrange(2000), hi[axis] - 1 - rng.randrange(2000)))
+        block.append(atom(position, charge=rng.choice((-2048, 2047, source.charge()))))
+    block.append(source.padding_like(block[2]))
+    block.append(source.padding_like(block[0]))
+    rng.shuffle(block)
+    return block
+
+
+def edges_stream(source, settings, targets, deep_index):
+    rng = source.rng
+    lo = settings.box_lo
+    hi = settings.box_hi
+    records = []
+    near_corner = next(atom for atom in targets if atom.type and atom.index == deep_index)
+    far_corner = next(atom for atom in targets if atom.type and atom.index == deep_index + 1)
+
+    def streamed(position, index=None, charge=None):
+        return Atom(*clamp(position), source.charge() if charge is None else charge,
+                    source.type(), source.imported_index() if index is None else index)
+
+    # Pair test range limit
+    for axis in range(3):
+        for size in (DIFF_LIMIT, DIFF_LIMIT + 1):
+            upward = list(near_corner.position)
+            upward[axis] += size
+            records.append(streamed(upward))
+            downward = list(far_corner.position)
+            downward[axis] -= size
+            records.append(streamed(downward))
+
+    # Cutoff and near radius comparators
+    for limit, corner, sign in ((settings.cutoff_sq, near_corner, 1), (settings.near_sq, far_corner, -1)):
+        for vector in boundary_vectors(limit):
+            for offset in (0, 511):
+                position = [p + sign * (c * 512 + offset) for p, c in zip(corner.position, vector)]
+                records.append(streamed(position))
+
+    # Faces, ties and atoms just outside
+    for t in targets:
+        if not t.type:
+            continue
+        for _ in range(4):
+            axis = rng.randrange(3)
+            position = [p + rng.randrange(-1500, 1500) for p in t.position]
+            choices = [lo[axis] - 1, lo[axis], hi[axis] - 1, hi[axis], hi[axis] + 1]
+            position[axis] = rng.choice(choices)
+            index = rng.choice((t.index + 1, max(t.index - 1, 0), source.imported_index()))
+            records.append(streamed(position, index=index & 0x3FFFF,
+                                    charge=rng.choice((-2048, 2047, source.charge()))))
+
+    # Both ends of the coordinate range
+    records.append(streamed([0, 0, 0]))
+    records.append(streamed([COORD_MASK, COORD_MASK, COORD_MASK]))
+    records.append(streamed([COORD_MASK - 300, 200, 1000]))
+    records.append(streamed([0, lo[1], lo[2]], index=0x3FFFF))
+    records.append(streamed([COORD_MASK, lo[1] + 5, lo[2] + 5]))
+    records.append(streamed([lo[0] + 50, COORD_MASK, lo[2] + 50]))
+    records.append(streamed([lo[0] + 50, 0, lo[2] + 50]))
+
+    rng.shuffle(records)
+    pads = [source.padding_like(rng.choice(records)) for _ in range(6)]
+    return insert_padding(rng, records, pads)
+
+
+def make_edges(directory, seed=6):
+    settings = edges_settings(first_block=0, pass_count=2)
+    source = Source(seed, settings)
+    stored = [source.home() for _ in range(MEMORY_ATOMS)]
+    stored[0:BLOCK_ATOMS] = edges_block(source, 1)
+    stored[BLOCK_ATOMS:2 * BLOCK_ATOMS] = edges_block(source, 3)
+
+    passes = []
+    for block, deep_index in ((0, 1), (1, 3)):
+        records = edges_stream(source, settings, block_atoms(stored, block), deep_index)
+        if block == 1:
+            records.append(source.padding_like(records[0]))
+        passes.append(finish_pass(records))
+
+    write_stored(directory, stored)
+    result = write_run(directory, "", settings, settings.register_writes(), stored, passes)
+    return {"kept": result.kept, "near": result.near, **edges_figures(settings, stored, passes)}
+
+
+def edges_figures(settings, stored, passes):
+    figures = {"across_faces": 0, "ties_kept": 0, "ties_dropped": 0, "outside_stored_kept": 0,
+               "range_kept": 0, "range_dropped": 0, "padding_records": 0,
+               "cutoff_below_kept": 0, "cutoff_above_dropped": 0, "near_below_near": 0, "near_above_far": 0}
+    cutoff_totals = [sum(c * c for c in vector) for vector in boundary_vectors(settings.cutoff_sq)]
+    near_totals = [sum(c * c for c in vector) for vector in boundary_vectors(settings.near_sq)]
+    for pass_number, stream in enumerate(passes):
+        targets = block_atoms(stored, (settings.first_block + pass_number) % 32)
+        for s in stream:
+            figures["padding_records"] += s.padding
+            for t in targets:
+                kind = pair_test(s, t, settings.cutoff_sq, settings.near_sq, settings.box_lo, settings.box_hi)
+                if kind and not inside(s, settings):
+                    figures["across_faces"] += 1
+                if kind and not inside(t, settings):
+                    figures["outside_stored_kept"] += 1
+                d = [a - b for a, b in zip(s.position, t.position)]
+                if s.type and t.type and max(abs(v) for v in d) in (DIFF_LIMIT, DIFF_LIMIT + 1):
+                    figures["range_kept" if kind else "range_dropped"] += 1
+                if not (s.type and t.type and max(abs(v) for v in d) <= DIFF_LIMIT):
+                    continue
+                r2c = coarse_distance_sq(d)
+                if not inside(s, settings) and r2c < settings.cutoff_sq and face_tie(s, t, settings):
+                    figures["ties_kept" if kind else "ties_dropped"] += 1
+                if not manhattan_keeps(s, t, settings.box_lo, settings.box_hi):
+                    continue
+                if r2c == cutoff_totals[0]:
+                    figures["cutoff_below_kept"] += kind is not None
+                if r2c == cutoff_totals[1]:
+                    figures["cutoff_above_dropped"] += kind is None
+                if r2c == near_totals[0]:
+                    figures["near_below_near"] += kind == "near"
+                if r2c == near_totals[1]:
+                    figures["near_above_far"] += kind == "far"
+    return figures
+
+
+def face_tie(s, t, settings):
+    outside = 0
+    face = 0
+    for p, u, lo, hi in zip(s.position, t.position, settings.box_lo, settings.box_hi):
+        if p < lo:
+            outside += lo - p
+            face += u - lo + 1
+        elif p >= hi:
+            outside += p - hi + 1
+            face += hi - u
+    return outside == face
+
+
+# ============================================================================
+# Table change between two runs
+# ============================================================================
+def stress_settings(rng, cutoff_sq, near_sq, box_lo, box_hi, first_block, pass_count):
+    def value(bits):
+        low = -(1 << (bits - 1))
+        high = (1 << (bits - 1)) - 1
+        roll = rng.randrange(8)
+        if roll == 0:
+            return low
+        if roll == 1:
+            return high
+        return rng.randint(low, high)
+
+    near = tuple((value(24), value(16), value(16)) for _ in range(16))
+    narrow = tuple((value(16), value(16)) for _ in range(8))
+    return Settings(cutoff_sq, near_sq, box_lo, box_hi, near, narrow, first_block, pass_count)
+
+
+def coverage_stream(source, settings, targets, length):
+    """Streamed atoms from close range out to the range limit of the pair test."""
+    rng = source.rng
+    lo = settings.box_lo
+    hi = settings.box_hi
+    real = [t for t in targets if t.type]
+    records = []
+    seen = set()
+    for number in range(length):
+        t = rng.choice(real)
+        if number % 3 == 0:
+            reach = rng.choice((DIFF_LIMIT, 120000, 90000, 60000, 30000, 8000))
+            offset = [rng.randint(-reach, reach) for _ in range(3)]
+        elif number % 3 == 1:
+            magnitude = rng.randrange(DIFF_LIMIT - 4000, DIFF_LIMIT + 1)
+            offset = [rng.choice((-1, 1)) * rng.randrange(magnitude - 3000, magnitude + 1) for _ in range(3)]
+        else:
+            offset = [-rng.randrange(DIFF_LIMIT - 62, DIFF_LIMIT + 1) for _ in range(3)]
+        position = clamp([p + o for p, o in zip(t.position, offset)])
+        index = source.home_index() | 0x20000
+        records.append(Atom(*position, rng.randint(-2048, 2047), source.type(), index))
+    pads = [source.padding_like(rng.choice(records)) for _ in range(3)]
+    return finish_pass(insert_padding(rng, records, pads))
+
+
+def segment_coverage(result, stored, passes, settings):
+    near_segments = set()
+    narrow_segments = set()
+    records = [record for stream in passes for record in stream]
+    for pair in result.pairs:
+        s = records[pair.position]
+        t = stored[pair.stored]
+        d = [a - b for a, b in zip(s.position, t.position)]
+        if pair.kind == "near":
+            near_segments.add(near_segment(*d))
+        else:
+            narrow_segments.add(narrow_segment(*d))
+    return sorted(near_segments), sorted(narrow_segments)
+
+
+def make_tables(directory, seed=7):
+    rng = random.Random(seed)
+    first = stress_settings(rng, 0x3FFFF, 0x2000, (0x400000, 0x400000, 0x400000),
+                            (0x430000, 0x430000, 0x430000), 2, 2)
+    second = stress_settings(rng, 0x3FFFF, 0x3FFFF, (0x408000, 0x3F8000, 0x404000),
+                             (0x434000, 0x42C000, 0x438000), 3, 1)
+    source = Source(seed, first)
+    stored = [source.home() for _ in range(MEMORY_ATOMS)]
+    for number in range(2 * BLOCK_ATOMS, 4 * BLOCK_ATOMS):
+        atom = stored[number]
+        stored[number] = Atom(atom.x, atom.y, atom.z, rng.randint(-2048, 2047), atom.type, atom.index)
+
+    passes = [coverage_stream(source, first, block_atoms(stored, block), 150) for block in (2, 3)]
+    passes2 = [coverage_stream(source, second, block_atoms(stored, 3), 150)]
+
+    write_stored(directory, stored)
+    result = write_run(directory, "", first, first.register_writes(), stored, passes)
+    result2 = write_run(directory, "2", second, second.register_writes(), stored, passes2, result.sums)
+    return {"kept": result.kept, "near": result.near, "kept2": result2.kept, "near2": result2.near,
+            "segments": segment_coverage(result, stored, passes, first),
+            "segments2": segment_coverage(result2, stored, passes2, second)}
+
+
+# ============================================================================
+# Driver
+# ============================================================================
+CASES = {
+    "workload":     make_workload,
+    "cluster":      make_cluster,
+    "sorted":       make_sorted,
+    "back_to_back": make_back_to_back,
+    "sweeps":       make_sweeps,
+    "edges":        make_edges,
+    "tables":       make_tables,
+}
+
+
+def generate(root, names=None):
+    figures = {}
+    for name in names or CASES:
+        directory = os.path.join(root, name)
+        os.makedirs(directory, exist_ok=True)
+        figures[name] = CASES[name](directory)
+    return figures
+
+
+def default_root():
+    return os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench cases of Oolong-PIE.")
+    parser.add_argument("--out", default=default_root(), help="directory that receives one folder per case")
+    parser.add_argument("cases", nargs="*", help="cases to write (default all)")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.cases if name not in CASES]
+    if unknown:
+        parser.error(f"unknown cases {unknown}, choose from {list(CASES)}")
+
+    figures = generate(arguments.out, arguments.cases)
+    for name, values in figures.items():
+        if "passes" in values:
+            for number, figures_of_pass in enumerate(values["passes"]):
+                print(f"{name} pass {number}: {describe(figures_of_pass)}")
+        else:
+            print(f"{name}: {describe(values)}")
+
+
+def describe(values):
+    def text(value):
+        if isinstance(value, float):
+            return f"{value:.3f}"
+        if isinstance(value, (list, tuple)):
+            return "[" + " ".join(text(item) for item in value) + "]"
+        return str(value)
+
+    return ", ".join(f"{key} {text(value)}" for key, value in values.items())
+
+
+if __name__ == "__main__":
+    sys.exit(main())
