@@ -1,0 +1,24 @@
+# ============================================================================
+# oolong_pie.flow.sdc : top constraints for synthesis and layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk     -period 909.0  [get_ports clk]
+create_clock -name cfg_clk -period 4000.0 [get_ports cfg_clk]
+set_clock_uncertainty -setup 27.3  [get_clocks clk]
+set_clock_uncertainty -setup 120.0 [get_clocks cfg_clk]
+set_clock_uncertainty -hold  8.0   [get_clocks {clk cfg_clk}]
+
+# scan_en and test_mode stay free here, so that repair sees the functional
+# and the shift paths of every scan flop and clock gate, hold on the chains too.
+source [file join [file dirname [info script]] oolong_pie.ports.sdc]
+
+# ----------------------------------------------------------------------------
+# Test controls, south edge
+# ----------------------------------------------------------------------------
+# scan_en and test_mode reach every flop, clock gate and tile, so their
+# buffer trees get 70% of the period.
+set_input_delay  {*}$clk_outside -max 273.0 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$clk_outside -min 0.0   [get_ports {scan_en test_mode}]

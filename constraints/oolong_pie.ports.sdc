@@ -1,0 +1,112 @@
+# ============================================================================
+# oolong_pie.ports.sdc : top derates, port budgets, resets and crossings
+# ============================================================================
+# Sourced by each mode file once its clocks and case analysis stand.
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM has a typical view only, so it carries 10% in every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# ----------------------------------------------------------------------------
+# clk: atom stream in, west edge
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$clk_outside -max 410.0 [get_ports {atom_in_data[*] atom_in_valid}]
+set_input_delay  {*}$clk_outside -min 0.0   [get_ports {atom_in_data[*] atom_in_valid}]
+set_output_delay {*}$clk_outside -max 410.0 [get_ports atom_in_ready]
+set_output_delay {*}$clk_outside -min 0.0   [get_ports atom_in_ready]
+
+# ----------------------------------------------------------------------------
+# clk: force stream out, east edge
+# ----------------------------------------------------------------------------
+set_output_delay {*}$clk_outside -max 450.0 [get_ports {force_out_data[*] force_out_valid}]
+set_output_delay {*}$clk_outside -min 0.0   [get_ports {force_out_data[*] force_out_valid}]
+set_input_delay  {*}$clk_outside -max 450.0 [get_ports force_out_ready]
+set_input_delay  {*}$clk_outside -min 0.0   [get_ports force_out_ready]
+
+# ----------------------------------------------------------------------------
+# clk: atom memory load and force memory unload, north edge
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$clk_outside -max 360.0 [get_ports {load_data[*] load_valid unload_ready}]
+set_input_delay  {*}$clk_outside -min 0.0   [get_ports {load_data[*] load_valid unload_ready}]
+set_output_delay {*}$clk_outside -max 360.0 [get_ports {load_ready unload_data[*] unload_valid}]
+set_output_delay {*}$clk_outside -min 0.0   [get_ports {load_ready unload_data[*] unload_valid}]
+
+# ----------------------------------------------------------------------------
+# cfg_clk: register port, south edge
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$cfg_outside -max 2000.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$cfg_outside -min 0.0    [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$cfg_outside -max 2000.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$cfg_outside -min 0.0    [get_ports {reg_ack reg_rdata[*]}]
+
+# ----------------------------------------------------------------------------
+# Scan chains, south edge
+# ----------------------------------------------------------------------------
+# Ports 0 to 63 serve the tile chains and 64 to 70 the top's clk chains,
+# port 71 the cfg_clk chain. Each has one flop or one tile pin behind it,
+# and the tester takes 30% of its clock's period outside.
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 71} {incr chain} {
+  lappend clk_scan_in  "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_outside [expr {0.30 * [get_property [get_clocks clk] period]}]
+set cfg_scan_outside [expr {0.30 * [get_property [get_clocks cfg_clk] period]}]
+
+set_input_delay  {*}$clk_outside -max $clk_scan_outside [get_ports $clk_scan_in]
+set_input_delay  {*}$clk_outside -min 0.0               [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside -max $clk_scan_outside [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min 0.0               [get_ports $clk_scan_out]
+
+set_input_delay  {*}$cfg_outside -max $cfg_scan_outside [get_ports {scan_in[71]}]
+set_input_delay  {*}$cfg_outside -min 0.0               [get_ports {scan_in[71]}]
+set_output_delay {*}$cfg_outside -max $cfg_scan_outside [get_ports {scan_out[71]}]
+set_output_delay {*}$cfg_outside -min 0.0               [get_ports {scan_out[71]}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# rst_n and cfg_rst_n are asserted at any time and released through the
+# two-flop synchronizers, which pass them straight on in test mode. Each
+# path from them keeps a bound of one clk period and no hold check.
+set_max_delay 909.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Register port crossing
+# ----------------------------------------------------------------------------
+# clk and cfg_clk are asynchronous. The register port's inputs cross
+# straight into clk: reg_req through the two flops of its synchronizer, and
+# reg_write, reg_addr and reg_wdata, which the host holds stable until the
+# acknowledge, into the registers that the synchronized request enables two
+# clk edges later. These paths keep a bound of the 2.0 ns outside and one
+# clk period inside, and no hold check.
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_max_delay 2909.0 -ignore_clock_latency -from $reg_inputs -to [get_clocks clk]
+set_false_path -hold -from $reg_inputs -to [get_clocks clk]
+
+# The acknowledge crosses into cfg_clk through its synchronizer, and the
+# read data, written in the same clk cycle, is taken only once the
+# synchronized acknowledge rises. One clk period bounds both, well inside
+# the cfg_clk period that the second synchronizer flop adds.
+set_max_delay 909.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
