@@ -82,3 +82,9 @@ $(TILE_BUILD)/eq/eqcheck.json: $(TILE_BUILD)/synth.v tools/$(TILE).eqcheck.yaml 
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# ============================================================================
+# Top: oolong_pie
+# ============================================================================
+include tools/top.mk
+include flow/oolong_pie.mk

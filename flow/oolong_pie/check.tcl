@@ -1,0 +1,25 @@
+# ============================================================================
+# check.tcl : oolong_pie constraints and placement checked for one mode
+# ============================================================================
+
+source flow/oolong_pie/setup.tcl
+
+read_top_views
+read_db $build/place.odb
+
+set mode_sdc $::env(FLOW_CHECK_SDC)
+set faults   [check_sdc_reads $mode_sdc]
+lappend faults {*}[check_unconstrained]
+lappend faults {*}[check_macros]
+lappend faults {*}[check_supplies {VDD VSS}]
+check_placement
+
+set report $build/check.[file rootname [file tail $mode_sdc]].rpt
+set out [open $report w]
+puts $out "$mode_sdc: [llength $faults] faults"
+foreach fault $faults { puts $out $fault }
+close $out
+
+puts "$mode_sdc: [llength $faults] faults"
+foreach fault [lrange $faults 0 19] { puts "  $fault" }
+if {[llength $faults]} { exit 1 }

@@ -1,0 +1,68 @@
+# ============================================================================
+# place.tcl : oolong_pie scan, placement and repair before the clock tree
+# ============================================================================
+
+source flow/oolong_pie/setup.tcl
+source flow/lib/scan_stitch.tcl
+source flow/lib/top_scan.tcl
+
+read_top_views
+read_db $build/pdn.odb
+read_sdc $sdc
+set_asap7_wires
+set_dont_use $dont_use
+
+# The wrapper's clock gates stay as instantiated
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set_dont_touch $gate
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The reset synchronizers' flops have no scan twin and stay out of the chains
+puts "scan flops: [top_scan_swap scan_en {reset_sync\.stage_[12]\M}]"
+global_connect
+save_stage $build scan
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -density $place_density
+
+# Ports 64 to 70 take the clk chains and port 71 the one cfg_clk chain
+set clk_in  {}
+set clk_out {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  lappend clk_in  "scan_in\[[expr {64 + $chain}]\]"
+  lappend clk_out "scan_out\[[expr {64 + $chain}]\]"
+}
+set cfg_in  [list "scan_in\[[expr {64 + $clk_chains}]\]"]
+set cfg_out [list "scan_out\[[expr {64 + $clk_chains}]\]"]
+
+puts "clk chains: [top_scan_stitch [top_scan_flops clk] $clk_in $clk_out]"
+puts "cfg_clk chains: [top_scan_stitch [top_scan_flops cfg_clk] $cfg_in $cfg_out]"
+save_stage $build global
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement and repair
+# ----------------------------------------------------------------------------
+buffer_ports
+global_placement -timing_driven -incremental -density $place_density
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+global_connect
+save_stage $build timing
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_stage $build place
+save_stage $build place

@@ -1,0 +1,75 @@
+# ============================================================================
+# setup.tcl : oolong_pie design, views and layout settings
+# ============================================================================
+
+source flow/lib/views.tcl
+source flow/lib/stages.tcl
+source flow/lib/checks.tcl
+
+set design oolong_pie
+set build  $::env(FLOW_BUILD)
+set sdc    constraints/oolong_pie.flow.sdc
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# RVT for the wrapper's ICGx1_ASAP7_75t_R and the port driver of the SDC.
+# The tile's views are its abstract, or the estimate until it has a layout.
+set libraries {
+  {L  {SEQ INVBUF SIMPLE AO OA}}
+  {SL {SEQ INVBUF SIMPLE AO OA}}
+  {R  {SEQ INVBUF}}
+}
+set sram      fakeram_256x128
+set tile      pie_tile
+set tile_lef  $build/views/pie_tile.lef
+set tile_lib  $build/views/pie_tile_ss.lib
+
+proc read_top_views {} {
+  global libraries sram tile_lef tile_lib
+  read_asap7_views $libraries
+  read_lef     $::env(PLATFORM_DIR)/lef/$sram.lef
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$sram.lib
+  read_lef     $tile_lef
+  read_liberty $tile_lib
+}
+
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFF* DHL* DLL* SDFL* ICG*
+  *_ASAP7_75t_R
+}
+
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two rows of four tiles face a spine between them. The spine holds the
+# upright SRAMs with a free band above and below them for horizontal routes.
+set tile_channel  10.0
+set die_margin    4.32
+set sram_band     8.0
+set sram_channel  12.0
+set sram_halo     2.0
+set tile_halo     2.0
+set tap_distance  25
+
+# Routes over the tiles take M6 and M7 only
+set tile_blocked  {M1 M2 M3 M4 M5}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The chip's bumps on M9, each rail every 50 um, 16 um pads. VSS bumps sit
+# half a pitch off the VDD bumps in both directions.
+set bump_pitch    50.0
+set bump_pad      16.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.5
+set clk_chains    7
