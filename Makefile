@@ -5,7 +5,7 @@
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth-tile floorplan-tile place-tile ci-flow-tile eqcheck-tile tool-versions FORCE
+.PHONY: synth-tile floorplan-tile place-tile ci-flow-tile test-flow-checks eqcheck-tile tool-versions FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -25,7 +25,9 @@ endef
 TILE       := pie_tile
 TILE_BUILD := build/pie_tile
 TOP_ONLY   := $(addprefix rtl/,oolong_pie.sv pie_crossbar.sv pie_feeder.sv pie_reduction.sv \
-                pie_port_buffer.sv pie_sum_unit.sv pie_sram.sv pie_sync.sv pie_reset_sync.sv)
+                pie_port_buffer.sv pie_sum_unit.sv pie_load_unit.sv pie_reg_port.sv \
+                pie_sram.sv pie_sync.sv pie_reset_sync.sv pie_fifo.sv pie_shift_fifo.sv \
+                pie_gated_register.sv)
 TILE_RTL   := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv $(TOP_ONLY),$(sort $(wildcard rtl/*.sv)))
 TILE_SDC   := constraints/pie_tile.flow.sdc constraints/pie_tile.ports.sdc /opt/signoff/sdc.tcl
 TILE_MODES := constraints/pie_tile.flow.sdc constraints/pie_tile.func.sdc constraints/pie_tile.shift.sdc
@@ -70,6 +72,21 @@ ci-flow-tile: $(TILE_BUILD)/place.odb
 	  head -1 $(TILE_BUILD)/check.$$mode.rpt; \
 	done
 
+# Each flow check must fail once on a planted fault
+FAULT_CASES := tests/cases/flow_checks
+
+test-flow-checks: $(TILE_BUILD)/place.odb
+	@FLOW_CHECK_SDC=$(FAULT_CASES)/missing_port.sdc $(TILE_ENV) \
+	  $(call LAYOUT,$(TILE_BUILD)/check.missing_port) flow/pie_tile/check.tcl > /dev/null; \
+	  grep -q "^sdc: .*broadcast_parity" $(TILE_BUILD)/check.missing_port.rpt \
+	  && echo "unmatched constraint: caught" || { echo "unmatched constraint: missed"; exit 1; }
+	@FLOW_CHECK_SDC=$(FAULT_CASES)/no_port_delays.sdc $(TILE_ENV) \
+	  $(call LAYOUT,$(TILE_BUILD)/check.no_port_delays) flow/pie_tile/check.tcl > /dev/null; \
+	  grep -q "^timing: unconstrained" $(TILE_BUILD)/check.no_port_delays.rpt \
+	  && echo "unconstrained endpoint: caught" || { echo "unconstrained endpoint: missed"; exit 1; }
+	@$(TILE_ENV) $(call LAYOUT,$(TILE_BUILD)/check.faults) $(FAULT_CASES)/faults.tcl > /dev/null \
+	  && echo "stray macro and open supply pin: caught" || { echo "stray macro or open supply pin: missed"; exit 1; }
+
 # Synthesized netlist against the RTL, with scan_en held low
 eqcheck-tile: $(TILE_BUILD)/eq/eqcheck.json
 
@@ -77,7 +94,8 @@ $(TILE_BUILD)/eq/eqcheck.json: $(TILE_BUILD)/synth.v tools/$(TILE).eqcheck.yaml 
 	@mkdir -p $(@D)
 	$(call EQ_REFERENCE,$(TILE_BUILD),$(TILE),scan_out,$(TILE_RTL)) > $(@D)/ref.log 2>&1
 	$(call EQ_NETLIST,$(TILE_BUILD),$(TILE),scan_out)
-	$(call EQ_CHECK,$(TILE_BUILD),$(TILE)) > $(@D)/eqcheck.out 2>&1 || { tail -5 $(@D)/eqcheck.out; exit 1; }
+	$(call EQ_CHECK,$(TILE_BUILD),$(TILE)) > $(abspath $(@D))/eqcheck.out 2>&1 \
+	  || { tail -5 $(@D)/eqcheck.out; exit 1; }
 	@tail -1 $(@D)/eqcheck.out
 
 tool-versions:
