@@ -60,8 +60,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # ----------------------------------------------------------------------------
 # All pins sit on the south edge, which faces the spine in both rows, west to
 # east in this order. clk, rst_n and tile_id stand near the middle. Pins take
-# M3 and M5 by turns, each on the nearest track of its layer, and M5 pins keep
-# clear of the power straps.
+# M3 and M5 by turns, each on the nearest free track of its layer east of the
+# pin before, and M5 pins keep clear of the power straps.
 set pin_groups {
   {broadcast_valid broadcast_kind broadcast_data[*]}
   {broadcast_stop}
@@ -87,6 +87,7 @@ if {[llength $pins] != [llength [lsort -unique $pins]] || [llength $pins] != [ll
 
 set pin_tracks  {M3 {0.009 0.036 0.018} M5 {0.012 0.048 0.024}}
 set pin_length  0.5
+set pin_gap     0.036
 set edge_margin 2.0
 set step        [expr {($die_width - 2 * $edge_margin) / ([llength $pins] - 1)}]
 
@@ -94,26 +95,21 @@ set step        [expr {($die_width - 2 * $edge_margin) / ([llength $pins] - 1)}]
 set strap_keep  0.2
 set strap_span  [expr {2 * $strap_width + $strap_spacing}]
 
-set used  {}
+set x     0.0
 set index 0
 foreach pin $pins {
   set layer [lindex {M3 M5} [expr {$index % 2}]]
   lassign [dict get $pin_tracks $layer] offset pitch width
-  set track [expr {round(($edge_margin + $index * $step - $offset) / $pitch)}]
+  set west  [expr {max($edge_margin + $index * $step, $x + $pin_gap)}]
+  set track [expr {int(ceil(($west - $offset) / $pitch - 1e-6))}]
   while {1} {
     set x [expr {$offset + $track * $pitch}]
-    set free [expr {![dict exists $used $layer,$track]}]
-    if {$layer eq "M5"} {
-      set from_strap [expr {$x - $margin_left - $strap_offset + $strap_width / 2}]
-      set from_strap [expr {$from_strap - $strap_pitch * floor($from_strap / $strap_pitch)}]
-      if {$from_strap < $strap_span + $strap_keep || $from_strap > $strap_pitch - $strap_keep} {
-        set free 0
-      }
-    }
-    if {$free} break
+    if {$layer eq "M3"} break
+    set from_strap [expr {$x - $margin_left - $strap_offset + $strap_width / 2}]
+    set from_strap [expr {$from_strap - $strap_pitch * floor($from_strap / $strap_pitch)}]
+    if {$from_strap >= $strap_span + $strap_keep && $from_strap <= $strap_pitch - $strap_keep} break
     incr track
   }
-  dict set used $layer,$track $pin
   place_pin -pin_name $pin -layer $layer -location [list $x [expr {$pin_length / 2}]] \
     -pin_size [list $width $pin_length]
   incr index
