@@ -52,7 +52,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 report_results                 > $out/synth_results.txt
 report_cell_usage -flat        > $out/synth_cells.txt
