@@ -18,7 +18,14 @@ source [file join [file dirname [info script]] oolong_pie.ports.sdc]
 # ----------------------------------------------------------------------------
 # Test controls, south edge
 # ----------------------------------------------------------------------------
-# scan_en and test_mode reach every flop, clock gate and tile, so their
-# buffer trees get 70% of the period.
-set_input_delay  {*}$clk_outside -max 273.0 [get_ports {scan_en test_mode}]
-set_input_delay  {*}$clk_outside -min 0.0   [get_ports {scan_en test_mode}]
+# scan_en changes only between shift and capture, so it takes no time
+# outside. It reaches every flop, clock gate and tile, and its buffer tree
+# gets the whole period.
+set_input_delay {*}$clk_outside -max 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# test_mode is set for a whole test and never switches while the clocks
+# run, so no path starts at it. Both arms of the reset muxes behind it stay
+# timed.
+set_false_path -from [get_ports test_mode]
+
