@@ -2,7 +2,7 @@
 # oolong_pie.mk : top synthesis and layout stages
 # ============================================================================
 
-.PHONY: views-top synth-top floorplan-top pdn-top ir-top place-top image-top ci-flow-top
+.PHONY: views-top synth-top floorplan-top pdn-top ir-top place-top image-top ci-flow-top groute-top
 
 TOP        := oolong_pie
 TOP_BUILD  := build/oolong_pie
@@ -93,5 +93,13 @@ ci-flow-top: $(TOP_BUILD)/place.odb
 	  mode=$$(basename $$sdc .sdc); \
 	  FLOW_CHECK_SDC=$$sdc $(TOP_ENV) $(call TOP_LAYOUT,$(TOP_BUILD)/check.$$mode) flow/oolong_pie/check.tcl \
 	    > /dev/null || { cat $(TOP_BUILD)/check.$$mode.rpt; exit 1; }; \
-	  head -1 $(TOP_BUILD)/check.$$mode.rpt; \
+	  head -2 $(TOP_BUILD)/check.$$mode.rpt; \
 	done
+
+# Trial global route of the placed top, congestion by region of the spine
+groute-top: $(TOP_BUILD)/groute.rpt
+
+$(TOP_BUILD)/groute.rpt: $(TOP_BUILD)/place.odb flow/oolong_pie/groute.tcl
+	$(TOP_ENV) $(call TOP_LAYOUT,$(TOP_BUILD)/groute) flow/oolong_pie/groute.tcl \
+	  > /dev/null || { tail -20 $(TOP_BUILD)/groute.log; exit 1; }
+	@cat $@

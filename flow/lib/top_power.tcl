@@ -2,16 +2,18 @@
 # top_power.tcl : bump pattern, group straps and drop analysis of the top
 # ============================================================================
 
-# Lower left VDD bump: the VDD lattice is centred on the die, and VSS sits
-# half a pitch off in x and y, so each rail has a bump every pitch.
+# Lower left VDD bump. The bumps of both rails stand on a grid of half the
+# pitch, VDD and VSS by turns in each row and column, and that grid is
+# centred on the die, so that neither rail loses a row or column at an edge.
 proc top_bump_origin {pitch pad} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set die   [$block getDieArea]
+  set step  [expr {$pitch / 2}]
   set origin {}
   foreach size [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] {
-    set count [expr {floor(($size - $pad) / $pitch)}]
-    lappend origin [expr {($size - $count * $pitch) / 2}]
+    set count [expr {floor(($size - $pad) / $step)}]
+    lappend origin [expr {($size - $count * $step) / 2}]
   }
   return $origin
 }

@@ -25,14 +25,17 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The cell rails on M1 and M2 and the M5 straps follow the tile's own grid.
 # M6 crosses the tiles and lands on their M5 straps, M7 gathers M6, and M8
-# and M9 carry the current to the bumps. Each M9 pair stands under a bump
-# column, VDD first, so that every 16 um pad covers a strap of its rail.
+# and M9 carry the current to the bumps. M8 and M9 carry no signals, so
+# their pairs repeat every quarter bump pitch; at half the pitch the corner
+# tiles read 0.5% more drop. A VDD strap stands under every bump column and
+# a VSS strap 3.6 um beside it, so that every 16 um pad covers a strap of
+# its rail.
 set strap_width   {M5 0.12  M6 0.288 M7 0.544 M8 1.6 M9 1.6}
 set strap_spacing {M5 0.072 M6 0.096 M7 0.416 M8 2.0 M9 2.0}
-set strap_pitch   {M5 5.4   M6 5.4   M7 10.8  M8 25.0 M9 25.0}
+set strap_pitch   {M5 5.4   M6 5.4   M7 10.8  M8 12.5 M9 12.5}
 
 lassign [top_bump_origin $bump_pitch $bump_pad] bump_x bump_y
-set mesh_step [expr {$bump_pitch / 2}]
+set mesh_step [dict get $strap_pitch M9]
 set offset_x  [expr {fmod($bump_x - $core_x, $mesh_step)}]
 set offset_y  [expr {fmod($bump_y - $core_y, $mesh_step)}]
 
@@ -47,9 +50,9 @@ foreach {layer offset} [list M5 1.35 M6 0.513 M7 1.08 M8 $offset_y M9 $offset_x]
 # ----------------------------------------------------------------------------
 # SRAM groups
 # ----------------------------------------------------------------------------
-# A group of four SRAMs draws 32 mW over about 95 x 84 um. M8 and M9 straps
-# run across each group's full width and height at half the mesh pitch, in
-# the gaps of the mesh, so the group has twice the top metal of the rest.
+# A group of four SRAMs draws 32 mW over about 95 x 84 um. More M8 and M9
+# straps run across each group's full width and height, in the gaps of the
+# mesh, so the group has twice the top metal of the rest.
 # Offsets count to the middle of the first strap of a pair.
 set group_straps {}
 foreach group [top_sram_groups $sram {u_(atom|sum)_sram_(\d+)\.}] {

@@ -47,6 +47,10 @@ save_stage $build global
 # ----------------------------------------------------------------------------
 # Timing-driven placement and repair
 # ----------------------------------------------------------------------------
+# The spine's rows are mostly empty, so repair may spend area for slack
+set_effort high
+set_opt_config -area_per_period 10
+
 buffer_ports
 global_placement -timing_driven -incremental -density $place_density
 
@@ -59,6 +63,11 @@ save_stage $build timing
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
+detailed_placement
+
+# Legalizing moves the cells of the long port paths, so repair once more
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 global_connect
