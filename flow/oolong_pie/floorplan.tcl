@@ -109,21 +109,18 @@ foreach inst [top_instances $tile {u_tile_(\d+)$}] {
   top_block_routes [$block findInst [lindex $inst 0]] $tile_blocked
 }
 
-# The bands above and below each SRAM group and its pin channels carry the
-# wires of the SRAM pins and of the legs that cross the group. Global
-# placement leaves them empty. The blockages are soft, so that repair and the
-# clock tree may still legalize buffers into them; a density limit would
-# stand over the taps, which check_placement refuses (DPL-9532).
+# The bands above and below each SRAM group carry the horizontal wires of
+# the legs and ports that cross the group, so global placement leaves them
+# empty. The blockages are soft, so that repair and the clock tree may still
+# legalize buffers into them; a density limit would stand over the taps,
+# which check_placement refuses (DPL-9532). The pin channels stay open: the
+# registers of each SRAM settle there, by its pins, since their wires
+# across the group to the spine were the worst overflow on M6.
 foreach group {atom sum} {
   set west [dict get $group_west $group]
   set east [expr {$west + $group_width}]
   create_blockage -soft -region [list $west $spine_bottom $east $sram_y]
   create_blockage -soft -region [list $west [expr {$sram_y + $sram_height}] $east $spine_top]
-  for {set pair 0} {$pair < 2} {incr pair} {
-    set channel [expr {$west + $pair * ($pair_width + 2 * $sram_halo) + $sram_width}]
-    create_blockage -soft -region [list $channel $sram_y [expr {$channel + $sram_channel}] \
-      [expr {$sram_y + $sram_height}]]
-  }
 }
 
 # ----------------------------------------------------------------------------

@@ -17,4 +17,4 @@ read_def $build/$stage.def
 
 # Supply wires would hide the cells, and before routing they are all the
 # wires there are. The session takes a single display option.
-save_image -resolution 0.12 -display_option {Nets/* false} $build/$stage.png
+save_image -resolution 0.2 -display_option {Nets/* false} $build/$stage.png
