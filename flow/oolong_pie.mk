@@ -8,7 +8,7 @@ TOP        := oolong_pie
 TOP_BUILD  := build/oolong_pie
 TOP_RTL    := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC    := constraints/oolong_pie.flow.sdc constraints/oolong_pie.ports.sdc /opt/signoff/sdc.tcl
-TOP_VIEWS  := $(TOP_BUILD)/views/pie_tile.lef $(TOP_BUILD)/views/pie_tile_ss.lib $(TOP_BUILD)/views/pie_tile_ff.lib
+TOP_VIEWS  := $(TOP_BUILD)/views/pie_tile.lef $(addprefix $(TOP_BUILD)/views/pie_tile_,ss.lib tt.lib ff.lib)
 TOP_SETUP  := flow/oolong_pie/setup.tcl $(wildcard flow/lib/*.tcl) $(TOP_SDC) $(TOP_VIEWS)
 TOP_ENV    := FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS)
 TOP_MODES  := constraints/oolong_pie.flow.sdc constraints/oolong_pie.func.sdc constraints/oolong_pie.shift.sdc
@@ -31,7 +31,7 @@ TILE_PLACED := $(wildcard $(TILE_BUILD)/place.odb)
 ifneq ($(TILE_PLACED),)
 $(TOP_VIEWS) &: $(TILE_PLACED) flow/oolong_pie/tile_views.tcl constraints/pie_tile.func.sdc constraints/pie_tile.ports.sdc
 	@mkdir -p $(TOP_BUILD)/views
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  FLOW_CORNER=$$corner FLOW_VIEWS=$(TOP_BUILD)/views $(TILE_ENV) FLOW_THREADS=$(TOP_THREADS) \
 	    $(call TOP_LAYOUT,$(TOP_BUILD)/views/tile_$$corner) flow/oolong_pie/tile_views.tcl \
 	    > /dev/null || { tail -20 $(TOP_BUILD)/views/tile_$$corner.log; exit 1; }; \

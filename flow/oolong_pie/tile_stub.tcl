@@ -123,9 +123,11 @@ close $lef
 # ----------------------------------------------------------------------------
 # Ideal-clock estimates in ps: a port register's clock-to-q and the short
 # wire to the pin, its setup behind the pin, and for rst_n and scan_en a
-# buffer tree to every register of the tile. FF is scaled by 0.55.
+# buffer tree to every register of the tile. TT is scaled by 0.7 and FF by
+# 0.55.
 set corners {
   ss {0.63 100 PVT_0P63V_100C 1.0}
+  tt {0.70 25  PVT_0P70V_25C  0.7}
   ff {0.77 0   PVT_0P77V_0C   0.55}
 }
 set input_cap 1.0

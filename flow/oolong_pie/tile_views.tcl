@@ -1,7 +1,7 @@
 # ============================================================================
 # tile_views.tcl : pie_tile abstract and timing view for the top
 # ============================================================================
-# One session for each corner, named by FLOW_CORNER (SS or FF), so that the
+# One session for each corner, named by FLOW_CORNER (SS, TT or FF), so that the
 # view takes that corner's clock-to-output alone. The abstract comes with
 # the SS view. The constraints are the tile's function mode without its
 # set_driving_cell, which write_timing_model would count into every arc.
