@@ -23,9 +23,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
 # ----------------------------------------------------------------------------
 # Powers
 # ----------------------------------------------------------------------------
-# A tile is taken at 2 W/mm2 of its outline, about 16 mW, and the spine at
-# 20 mW shared by cell area. Drop is measured against the typical supply of
-# 0.70 V, where sign-off reads it.
+# A tile is taken at 2 W/mm2 of its outline, the plan's average for the
+# die, and the spine at 20 mW shared by cell area. Drop is measured against
+# the typical supply of 0.70 V, where sign-off reads it.
 set supply       0.70
 set sram_power   0.008
 set tile_density 2.0e-6
