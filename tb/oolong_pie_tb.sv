@@ -25,8 +25,8 @@ module oolong_pie_tb;
   function automatic string default_case(input string test);
     case (test)
       "registers":   return "tables";
+      "reset_clk":   return "cluster";
       "backpressure",
-      "reset_clk",
       "reset_cfg":   return "workload";
       default:       return test;
     endcase
@@ -1196,7 +1196,17 @@ module oolong_pie_tb;
     check_read(REG_ID, ID_VALUE, "ID read in the first cycle after the release");
     check_read(REG_RUN, 32'd0, "RUN after the second reset");
 
-    // Clean run
+    // Run on the stored atoms, tables and box kept over the resets, with
+    // only the registers that the episodes changed written again, then a
+    // clean run
+    reg_write_word(REG_CONTROL, CMD_CLEAR);
+    reg_write_word(REG_CUTOFF_SQ, reg_value(1, REG_CUTOFF_SQ));
+    reg_write_word(REG_NEAR_SQ, reg_value(1, REG_NEAR_SQ));
+    run_value = reg_value(1, REG_RUN);
+    reg_write_word(REG_RUN, run_value);
+    start_run(1);
+    finish_run(1);
+    unload_and_check(1);
     prepare(1);
     start_run(1);
     finish_run(1);
