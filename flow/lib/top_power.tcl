@@ -115,3 +115,38 @@ proc top_drop_summary {file nominal supply groups} {
   }
   return $lines
 }
+
+# Feed points for the sign-off drop analysis, as a TOML [power] table: every
+# 2 um along each strap of the rail on the top layer that a pad covers
+proc top_write_signoff_sources {file nets layer pitch pad} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set half  [expr {$pad / 2}]
+  set out   [open $file w]
+  puts $out "\[power\]"
+  foreach net $nets {
+    set straps {}
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+        lappend straps [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+                             [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+    set points {}
+    foreach bump [top_bumps $net $pitch $pad] {
+      lassign $bump x y
+      foreach strap $straps {
+        lassign $strap west east south north
+        set middle [expr {($west + $east) / 2}]
+        if {abs($middle - $x) > $half || $south > $y - $half || $north < $y + $half} continue
+        for {set at [expr {$y - $half + 1}]} {$at < $y + $half} {set at [expr {$at + 2}]} {
+          lappend points [format {["%s", %.3f, %.3f]} $layer $middle $at]
+        }
+      }
+    }
+    if {![llength $points]} { error "top: no $layer strap of $net under a bump" }
+    puts $out "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+  }
+  close $out
+}

@@ -87,3 +87,6 @@ foreach net {VDD VSS} volts [list $supply 0.0] {
 close $report
 puts [read [set file [open $build/ir_$stage.rpt]]]
 close $file
+
+# The same pads as feed points for the sign-off configuration
+top_write_signoff_sources $build/ir_sources.toml {VDD VSS} M9 $bump_pitch $bump_pad
