@@ -6,7 +6,8 @@
 TILE_BENCH_BUILD   ?= build/unit_tile
 TILE_BENCH_THREADS ?= 4
 
-.PHONY: unit-tile unit-tile-lint unit-tile-verilator unit-tile-poppy unit-tile-case unit-tile-fault
+.PHONY: unit-tile unit-tile-lint unit-tile-elab unit-tile-verilator unit-tile-poppy unit-tile-case \
+        unit-tile-fault
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -37,7 +38,8 @@ define unit_tile_judge
 	grep -v '^- ' $(1) | tail -1 | grep -q '^BENCH PASS$$' && ! grep -q -i -E 'assert|%Error' $(1)
 endef
 
-unit-tile: unit-tile-lint unit-tile-verilator unit-tile-poppy unit-tile-case unit-tile-fault
+unit-tile: unit-tile-lint unit-tile-elab unit-tile-verilator unit-tile-poppy unit-tile-case \
+           unit-tile-fault
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -55,6 +57,20 @@ unit-tile-lint:
 	    grep -E '^%(Warning|Error)' $(TILE_BENCH_BUILD)/lint_$$width.log; exit 1; \
 	  fi; \
 	  echo "lint, $$width narrow: tile units clean"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Elaboration as synthesis reads it
+# ----------------------------------------------------------------------------
+# The reader takes no property with an implication, so assertions are left out.
+unit-tile-elab:
+	@mkdir -p $(TILE_BENCH_BUILD)
+	@for width in $(TILE_BENCH_WIDTHS); do \
+	  yosys -q -l $(TILE_BENCH_BUILD)/elab_$$width.log -p "read_slang --ignore-assertions \
+	    -G NARROW_COUNT=$$width tb/models/ICGx1_ASAP7_75t_R.sv $(TILE_BENCH_RTL) --top pie_tile; \
+	    hierarchy -check -top pie_tile; proc; check -assert" > /dev/null \
+	    || { tail -20 $(TILE_BENCH_BUILD)/elab_$$width.log; exit 1; }; \
+	  echo "elaboration, $$width narrow: passed"; \
 	done
 
 # ----------------------------------------------------------------------------
