@@ -129,30 +129,32 @@ Addresses count 32-bit words. Fields not listed read as 0 and are ignored
 on a write. Addresses not listed read as 0 and ignore writes. The registers
 are listed below.
 
-=========  ==============  ======  =========  ===========================================
-Address    Name            Access  Reset      Fields
-=========  ==============  ======  =========  ===========================================
-0x000      ``ID``          RO      constant   31:0 = 0x50494501
-0x001      ``CONTROL``     WO      \-         0 ``START``, 1 ``CLEAR``, 2 ``UNLOAD``,
-                                              3 ``LOAD_RESTART``; reads as 0
-0x002      ``STATUS``      RO      0          0 run active, 1 clear active, 2 unload
-                                              active
-0x003      ``RUN``         RW      0          4:0 first block, 15:8 pass count
-0x004      ``CUTOFF_SQ``   RW      kept       17:0 coarse squared cutoff
-0x005      ``NEAR_SQ``     RW      kept       17:0 coarse squared near radius
-0x008      ``BOX_LO_X``    RW      kept       23:0
-0x009      ``BOX_LO_Y``    RW      kept       23:0
-0x00A      ``BOX_LO_Z``    RW      kept       23:0
-0x00C      ``BOX_HI_X``    RW      kept       23:0
-0x00D      ``BOX_HI_Y``    RW      kept       23:0
-0x00E      ``BOX_HI_Z``    RW      kept       23:0
-0x010      ``PASS_DONE``   RO      0          8:0 passes written back in the current
-                                              or last run
-0x011      ``LOAD_PTR``    RO      0          9:0 load pointer
-0x100+s    ``NARROW_s``    WO      kept       15:0 a, 31:16 b of narrow segment s (0-7)
-0x200+2s   ``NEAR_A_s``    WO      kept       23:0 a of near segment s (0-15)
-0x201+2s   ``NEAR_BC_s``   WO      kept       15:0 b, 31:16 c of near segment s
-=========  ==============  ======  =========  ===========================================
+=========  ==================  ======  =========  ===========================================
+Address    Name                Access  Reset      Fields
+=========  ==================  ======  =========  ===========================================
+0x000      ``ID``              RO      constant   31:0 = 0x50494501
+0x001      ``CONTROL``         WO      \-         0 ``START``, 1 ``CLEAR``, 2 ``UNLOAD``,
+                                                      3 ``LOAD_RESTART``, reads as 0
+0x002      ``STATUS``          RO      0          0 run active, 1 clear active, 2 unload
+                                                      active
+0x003      ``RUN``             RW      0          4:0 first block, 15:8 pass count
+0x004      ``CUTOFF_SQ``       RW      kept       17:0 coarse squared cutoff
+0x005      ``NEAR_SQ``         RW      kept       17:0 coarse squared near radius
+0x006      ``NEAR_SHIFT``      RW      kept       4:0 near kernel scale
+0x007      ``NARROW_SHIFT``    RW      kept       4:0 narrow kernel scale
+0x008      ``BOX_LO_X``        RW      kept       23:0
+0x009      ``BOX_LO_Y``        RW      kept       23:0
+0x00A      ``BOX_LO_Z``        RW      kept       23:0
+0x00C      ``BOX_HI_X``        RW      kept       23:0
+0x00D      ``BOX_HI_Y``        RW      kept       23:0
+0x00E      ``BOX_HI_Z``        RW      kept       23:0
+0x010      ``PASS_DONE``       RO      0          8:0 passes written back in the current
+                                                      or last run
+0x011      ``LOAD_PTR``        RO      0          9:0 load pointer
+0x100+s    ``NARROW_s``        WO      kept       15:0 a, 31:16 b of narrow segment s (0-7)
+0x200+2s   ``NEAR_A_s``        WO      kept       23:0 a of near segment s (0-15)
+0x201+2s   ``NEAR_BC_s``       WO      kept       15:0 b, 31:16 c of near segment s
+=========  ==================  ======  =========  ===========================================
 
 Registers marked kept are not changed by a reset. Their value after power-up
 is unknown until written. A write that sets more than one command bit

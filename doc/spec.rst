@@ -165,13 +165,15 @@ atom are computed when it is loaded.
 
 Inputs are the 18-bit differences dx, dy, dz and the charges qs and qt. The
 coefficients come from the near kernel table (16 segments, register map in
-the interface specification).
+the interface specification). ``NEAR_SHIFT`` (0 to 31) scales the squared
+distance onto the segments, so that the segments span the near radius in
+use. Distances past the last segment take its end point.
 
 ========  ====================================  ==========================
 Step      Formula                               Width
 ========  ====================================  ==========================
 1         r2 = dx^2 + dy^2 + dz^2               36 bits, unsigned
-2         u = r2 >> 20                          16 bits
+2         u = min(r2 >> NEAR_SHIFT, 65535)      16 bits
 3         seg = u >> 12, t = u & 4095           4 and 12 bits
 4         h = b[seg] + ((c[seg] * t) >>> 12)    17 bits, signed
 5         f = a[seg] + ((h * t) >>> 12)         25 bits, signed
@@ -184,13 +186,14 @@ Step      Formula                               Width
 -------------------------------
 
 The narrow pipeline works on 12-bit differences ``e = d >>> 6`` and the
-narrow kernel table (8 segments).
+narrow kernel table (8 segments), scaled by ``NARROW_SHIFT`` (0 to 31) in
+the same way.
 
 ========  ====================================  ==========================
 Step      Formula                               Width
 ========  ====================================  ==========================
 1         r2 = ex^2 + ey^2 + ez^2               24 bits, unsigned
-2         u = r2 >> 8                           16 bits
+2         u = min(r2 >> NARROW_SHIFT, 65535)    16 bits
 3         seg = u >> 13, t = (u >> 1) & 4095    3 and 12 bits
 4         f = a[seg] + ((b[seg] * t) >>> 12)    17 bits, signed
 5         qq = qs * qt                          24 bits, signed
