@@ -3,15 +3,16 @@
 # ============================================================================
 
 import argparse
+import dataclasses
 import os
 import random
 import sys
 
 from pie_model import (Atom, Settings, run_block, pair_test, pack_atom, write_hex,
                        register_word, run_write, tile_pair_counts, pairs_by_position,
-                       near_segment, narrow_segment, coarse_distance_sq, manhattan_keeps,
+                       near_distance_sq, narrow_distance_sq, coarse_distance_sq, manhattan_keeps,
                        hex_digits, BLOCK_ATOMS, MEMORY_ATOMS, TILES, COORD_MASK, DIFF_LIMIT,
-                       ATOM_BITS, RESULT_BITS, SUM_BITS)
+                       POSITION_LIMIT, ATOM_BITS, RESULT_BITS, SUM_BITS)
 from pie_kernel import reference_settings
 
 HOME_INDICES       = range(0x100, 0x20000)
@@ -262,7 +263,14 @@ def make_workload(directory, seed=1):
 
     write_stored(directory, stored)
     result = write_run(directory, "", settings, settings.register_writes(), stored, passes)
-    return {"passes": [pass_figures(result, passes, number) for number in range(2)]}
+    lower = dataclasses.replace(settings, near_shift=settings.near_shift - 1,
+                                narrow_shift=settings.narrow_shift - 1)
+    clipped_lower = segment_coverage(result, stored, passes, lower)[2:]
+    far = result.kept - result.near
+    return {"passes": [pass_figures(result, passes, number) for number in range(2)],
+            "segments": segment_coverage(result, stored, passes, settings),
+            "clipped_one_step_lower": [clipped_lower[0], clipped_lower[1],
+                                       clipped_lower[0] / result.near, clipped_lower[1] / far]}
 
 
 # ============================================================================
@@ -447,7 +455,8 @@ def boundary_vectors(limit):
 
 def edges_settings(first_block, pass_count):
     base = reference_settings()
-    return Settings(cutoff_sq=0x10000, near_sq=0x4000, box_lo=EDGES_BOX_LO, box_hi=EDGES_BOX_HI,
+    return Settings(cutoff_sq=0x10000, near_sq=0x4000, near_shift=base.near_shift,
+                    narrow_shift=base.narrow_shift, box_lo=EDGES_BOX_LO, box_hi=EDGES_BOX_HI,
                     near_table=base.near_table, narrow_table=base.narrow_table,
                     first_block=first_block, pass_count=pass_count)
 
@@ -566,7 +575,8 @@ def make_edges(directory, seed=6):
 
     write_stored(directory, stored)
     result = write_run(directory, "", settings, settings.register_writes(), stored, passes)
-    return {"kept": result.kept, "near": result.near, **edges_figures(settings, stored, passes)}
+    return {"kept": result.kept, "near": result.near, **edges_figures(settings, stored, passes),
+            "segments": segment_coverage(result, stored, passes, settings)}
 
 
 def edges_figures(settings, stored, passes):
@@ -622,7 +632,7 @@ def face_tie(s, t, settings):
 # ============================================================================
 # Table change between two runs
 # ============================================================================
-def stress_settings(rng, cutoff_sq, near_sq, box_lo, box_hi, first_block, pass_count):
+def stress_settings(rng, cutoff_sq, near_sq, shifts, box_lo, box_hi, first_block, pass_count):
     def value(bits):
         low = -(1 << (bits - 1))
         high = (1 << (bits - 1)) - 1
@@ -635,7 +645,7 @@ def stress_settings(rng, cutoff_sq, near_sq, box_lo, box_hi, first_block, pass_c
 
     near = tuple((value(24), value(16), value(16)) for _ in range(16))
     narrow = tuple((value(16), value(16)) for _ in range(8))
-    return Settings(cutoff_sq, near_sq, box_lo, box_hi, near, narrow, first_block, pass_count)
+    return Settings(cutoff_sq, near_sq, *shifts, box_lo, box_hi, near, narrow, first_block, pass_count)
 
 
 def coverage_stream(source, settings, targets, length):
@@ -664,25 +674,35 @@ def coverage_stream(source, settings, targets, length):
 
 
 def segment_coverage(result, stored, passes, settings):
+    """Segments reached by the near and far pairs, and pairs clipped on each."""
     near_segments = set()
     narrow_segments = set()
+    clipped = {"near": 0, "far": 0}
     records = [record for stream in passes for record in stream]
     for pair in result.pairs:
         s = records[pair.position]
         t = stored[pair.stored]
         d = [a - b for a, b in zip(s.position, t.position)]
         if pair.kind == "near":
-            near_segments.add(near_segment(*d))
+            scaled = near_distance_sq(*d) >> settings.near_shift
+            near_segments.add(min(scaled, POSITION_LIMIT) >> 12)
         else:
-            narrow_segments.add(narrow_segment(*d))
-    return sorted(near_segments), sorted(narrow_segments)
+            scaled = narrow_distance_sq(*d) >> settings.narrow_shift
+            narrow_segments.add(min(scaled, POSITION_LIMIT) >> 13)
+        clipped[pair.kind] += scaled > POSITION_LIMIT
+    return sorted(near_segments), sorted(narrow_segments), clipped["near"], clipped["far"]
+
+
+# Near and narrow scales of the two runs. Run 1 clips near and far pairs at
+# u = 65,535 and run 2 near pairs, so the end point of the last segment is used.
+TABLES_SHIFTS = ((14, 7), (18, 8))
 
 
 def make_tables(directory, seed=7):
     rng = random.Random(seed)
-    first = stress_settings(rng, 0x3FFFF, 0x2000, (0x400000, 0x400000, 0x400000),
+    first = stress_settings(rng, 0x3FFFF, 0x2000, TABLES_SHIFTS[0], (0x400000, 0x400000, 0x400000),
                             (0x430000, 0x430000, 0x430000), 2, 2)
-    second = stress_settings(rng, 0x3FFFF, 0x3FFFF, (0x408000, 0x3F8000, 0x404000),
+    second = stress_settings(rng, 0x3FFFF, 0x20000, TABLES_SHIFTS[1], (0x408000, 0x3F8000, 0x404000),
                              (0x434000, 0x42C000, 0x438000), 3, 1)
     source = Source(seed, first)
     stored = [source.home() for _ in range(MEMORY_ATOMS)]
@@ -739,11 +759,11 @@ def main():
 
     figures = generate(arguments.out, arguments.cases)
     for name, values in figures.items():
-        if "passes" in values:
-            for number, figures_of_pass in enumerate(values["passes"]):
-                print(f"{name} pass {number}: {describe(figures_of_pass)}")
-        else:
-            print(f"{name}: {describe(values)}")
+        rest = {key: value for key, value in values.items() if key != "passes"}
+        for number, figures_of_pass in enumerate(values.get("passes", [])):
+            print(f"{name} pass {number}: {describe(figures_of_pass)}")
+        if rest:
+            print(f"{name}: {describe(rest)}")
 
 
 def describe(values):

@@ -25,35 +25,39 @@ FORCE_MASK   = (1 << FORCE_BITS) - 1
 # ----------------------------------------------------------------------------
 # Block organisation and pair arithmetic
 # ----------------------------------------------------------------------------
-TILES           = 8
-SLOTS           = 4
-BLOCK_ATOMS     = TILES * SLOTS
-BLOCKS          = 32
-MEMORY_ATOMS    = BLOCKS * BLOCK_ATOMS
-SRAMS           = 4
-DIFF_LIMIT      = 131071
-COARSE_SHIFT    = 9
-NARROW_SHIFT    = 6
-RADIUS_SQ_MASK  = (1 << 18) - 1
-NEAR_SEGMENTS   = 16
-NARROW_SEGMENTS = 8
+TILES             = 8
+SLOTS             = 4
+BLOCK_ATOMS       = TILES * SLOTS
+BLOCKS            = 32
+MEMORY_ATOMS      = BLOCKS * BLOCK_ATOMS
+SRAMS             = 4
+DIFF_LIMIT        = 131071
+COARSE_SHIFT      = 9
+NARROW_DIFF_SHIFT = 6
+RADIUS_SQ_MASK    = (1 << 18) - 1
+SCALE_MASK        = 0x1F
+POSITION_LIMIT    = 65535
+NEAR_SEGMENTS     = 16
+NARROW_SEGMENTS   = 8
 
 # ----------------------------------------------------------------------------
 # Register map
 # ----------------------------------------------------------------------------
-REG_ID        = 0x000
-REG_CONTROL   = 0x001
-REG_STATUS    = 0x002
-REG_RUN       = 0x003
-REG_CUTOFF_SQ = 0x004
-REG_NEAR_SQ   = 0x005
-REG_BOX_LO    = (0x008, 0x009, 0x00A)
-REG_BOX_HI    = (0x00C, 0x00D, 0x00E)
-REG_PASS_DONE = 0x010
-REG_LOAD_PTR  = 0x011
-REG_NARROW    = 0x100
-REG_NEAR      = 0x200
-ID_VALUE      = 0x50494501
+REG_ID           = 0x000
+REG_CONTROL      = 0x001
+REG_STATUS       = 0x002
+REG_RUN          = 0x003
+REG_CUTOFF_SQ    = 0x004
+REG_NEAR_SQ      = 0x005
+REG_NEAR_SHIFT   = 0x006
+REG_NARROW_SHIFT = 0x007
+REG_BOX_LO       = (0x008, 0x009, 0x00A)
+REG_BOX_HI       = (0x00C, 0x00D, 0x00E)
+REG_PASS_DONE    = 0x010
+REG_LOAD_PTR     = 0x011
+REG_NARROW       = 0x100
+REG_NEAR         = 0x200
+ID_VALUE         = 0x50494501
 
 CONTROL_START        = 1 << 0
 CONTROL_CLEAR        = 1 << 1
@@ -235,11 +239,16 @@ def width(value, bits, is_signed=True):
     return value
 
 
-def near_force(dx, dy, dz, qs, qt, near_table):
+def scaled_position(r2, shift):
+    """u of step 2: the squared distance scaled onto the segments."""
+    return min(r2 >> shift, POSITION_LIMIT)
+
+
+def near_force(dx, dy, dz, qs, qt, near_table, shift):
     for d in (dx, dy, dz):
         width(d, 18)
     r2 = width(dx * dx + dy * dy + dz * dz, 36, False)
-    u = r2 >> 20
+    u = scaled_position(r2, shift)
     segment = u >> 12
     t = u & 4095
 
@@ -253,14 +262,14 @@ def near_force(dx, dy, dz, qs, qt, near_table):
 
 
 def narrow_diff(d):
-    return d >> NARROW_SHIFT
+    return d >> NARROW_DIFF_SHIFT
 
 
-def narrow_force(ex, ey, ez, qs, qt, narrow_table):
+def narrow_force(ex, ey, ez, qs, qt, narrow_table, shift):
     for e in (ex, ey, ez):
         width(e, 12)
     r2 = width(ex * ex + ey * ey + ez * ez, 24, False)
-    u = r2 >> 8
+    u = scaled_position(r2, shift)
     segment = u >> 13
     t = (u >> 1) & 4095
 
@@ -272,21 +281,21 @@ def narrow_force(ex, ey, ez, qs, qt, narrow_table):
     return tuple(wrap32(rhe(g * e, 2)) for e in (ex, ey, ez))
 
 
-def near_segment(dx, dy, dz):
-    return (dx * dx + dy * dy + dz * dz) >> 32
+def near_distance_sq(dx, dy, dz):
+    return dx * dx + dy * dy + dz * dz
 
 
-def narrow_segment(dx, dy, dz):
+def narrow_distance_sq(dx, dy, dz):
     ex, ey, ez = (narrow_diff(d) for d in (dx, dy, dz))
-    return (ex * ex + ey * ey + ez * ez) >> 21
+    return ex * ex + ey * ey + ez * ez
 
 
-def pair_force(s, t, kind, near_table, narrow_table):
+def pair_force(s, t, kind, settings):
     d = (s.x - t.x, s.y - t.y, s.z - t.z)
     if kind == "near":
-        return near_force(*d, s.charge, t.charge, near_table)
+        return near_force(*d, s.charge, t.charge, settings.near_table, settings.near_shift)
     e = tuple(narrow_diff(v) for v in d)
-    return narrow_force(*e, s.charge, t.charge, narrow_table)
+    return narrow_force(*e, s.charge, t.charge, settings.narrow_table, settings.narrow_shift)
 
 
 # ============================================================================
@@ -296,6 +305,8 @@ def pair_force(s, t, kind, near_table, narrow_table):
 class Settings:
     cutoff_sq: int
     near_sq: int
+    near_shift: int
+    narrow_shift: int
     box_lo: tuple
     box_hi: tuple
     near_table: tuple
@@ -315,6 +326,9 @@ class Settings:
         for value in (self.cutoff_sq, self.near_sq):
             if not 0 <= value <= RADIUS_SQ_MASK:
                 raise ValueError(f"radius {value} outside 18 bits")
+        for value in (self.near_shift, self.narrow_shift):
+            if not 0 <= value <= SCALE_MASK:
+                raise ValueError(f"kernel scale {value} outside 0 to 31")
         for value in self.box_lo + self.box_hi:
             if not 0 <= value <= COORD_MASK:
                 raise ValueError(f"box bound {value} outside 24 bits")
@@ -331,6 +345,8 @@ class Settings:
             writes.append((REG_NEAR + 2 * segment + 1, (b & 0xFFFF) | (c & 0xFFFF) << 16))
         writes.append((REG_CUTOFF_SQ, self.cutoff_sq))
         writes.append((REG_NEAR_SQ, self.near_sq))
+        writes.append((REG_NEAR_SHIFT, self.near_shift))
+        writes.append((REG_NARROW_SHIFT, self.narrow_shift))
         for axis in range(3):
             writes.append((REG_BOX_LO[axis], self.box_lo[axis]))
             writes.append((REG_BOX_HI[axis], self.box_hi[axis]))
@@ -339,8 +355,9 @@ class Settings:
         return writes
 
     def with_run(self, first_block, pass_count):
-        return Settings(self.cutoff_sq, self.near_sq, self.box_lo, self.box_hi,
-                        self.near_table, self.narrow_table, first_block, pass_count)
+        return Settings(self.cutoff_sq, self.near_sq, self.near_shift, self.narrow_shift,
+                        self.box_lo, self.box_hi, self.near_table, self.narrow_table,
+                        first_block, pass_count)
 
 
 def run_write(first_block, pass_count):
@@ -355,6 +372,8 @@ def apply_register_writes(writes, base=None):
     box_hi = list(base.box_hi) if base else [0, 0, 0]
     cutoff_sq = base.cutoff_sq if base else 0
     near_sq = base.near_sq if base else 0
+    near_shift = base.near_shift if base else 0
+    narrow_shift = base.narrow_shift if base else 0
     first_block = base.first_block if base else 0
     pass_count = base.pass_count if base else 0
 
@@ -366,6 +385,10 @@ def apply_register_writes(writes, base=None):
             cutoff_sq = data & RADIUS_SQ_MASK
         elif address == REG_NEAR_SQ:
             near_sq = data & RADIUS_SQ_MASK
+        elif address == REG_NEAR_SHIFT:
+            near_shift = data & SCALE_MASK
+        elif address == REG_NARROW_SHIFT:
+            narrow_shift = data & SCALE_MASK
         elif address in REG_BOX_LO:
             box_lo[REG_BOX_LO.index(address)] = data & COORD_MASK
         elif address in REG_BOX_HI:
@@ -382,7 +405,7 @@ def apply_register_writes(writes, base=None):
         else:
             raise ValueError(f"register write to 0x{address:03x} is not a setting")
 
-    return Settings(cutoff_sq, near_sq, tuple(box_lo), tuple(box_hi),
+    return Settings(cutoff_sq, near_sq, near_shift, narrow_shift, tuple(box_lo), tuple(box_hi),
                     tuple(tuple(entry) for entry in near),
                     tuple(tuple(entry) for entry in narrow),
                     first_block, pass_count)
@@ -480,7 +503,7 @@ def run_block(settings, stored, passes, sums=None):
                                  settings.box_lo, settings.box_hi)
                 if kind is None:
                     continue
-                force = pair_force(s, t, kind, settings.near_table, settings.narrow_table)
+                force = pair_force(s, t, kind, settings)
                 total = add3(total, force)
                 bank[j] = sub3(bank[j], force)
                 pairs.append(KeptPair(pass_number, position, tile, slot,

@@ -9,7 +9,7 @@ import pytest
 
 import pie_model
 import pie_kernel
-from pie_model import (Atom, rhe, wrap32, near_force, narrow_force, narrow_diff,
+from pie_model import (Atom, rhe, wrap32, near_force, narrow_force, narrow_diff, scaled_position,
                        pack_atom, unpack_atom, pack_result, unpack_result, pack_sum, unpack_sum)
 
 
@@ -67,12 +67,13 @@ def test_wrap32():
 # ============================================================================
 # Hand-computed pairs
 # ============================================================================
-NEAR_TABLE = tuple((20000, -8000, 3000) if segment == 1 else (0, 0, 0) for segment in range(16))
-NARROW_TABLE = tuple((300, -120) if segment == 2 else (0, 0) for segment in range(8))
+NEAR_TABLE = tuple({1: (20000, -8000, 3000), 15: (30000, -1000, 200)}.get(segment, (0, 0, 0))
+                   for segment in range(16))
+NARROW_TABLE = tuple({2: (300, -120), 7: (200, -90)}.get(segment, (0, 0)) for segment in range(8))
 
 
 def near_by_hand():
-    # dx = 70000, dy = -50000, dz = 20000, qs = 700, qt = -900
+    # dx = 70000, dy = -50000, dz = 20000, qs = 700, qt = -900, NEAR_SHIFT = 20
     r2 = 70000 ** 2 + 50000 ** 2 + 20000 ** 2
     assert r2 == 7_800_000_000
     u = 7438                                   # 7,800,000,000 / 2^20 = 7438.66
@@ -88,8 +89,22 @@ def near_by_hand():
     return fx, fy, fz
 
 
+def near_clipped_by_hand():
+    # The same pair with NEAR_SHIFT = 16
+    u = 65535                                  # 7,800,000,000 / 2^16 = 119,018.55, clipped
+    segment, t = 15, 4095
+    h = -1000 + 199                            # 200 * 4095 = 819,000, / 4096 = 199.95
+    f = 30000 - 801                            # -801 * 4095 = -3,280,095, / 4096 = -800.80
+    g = -1097                                  # -630,000 * 29,199 / 2^24 = -1096.45
+    fx = -299961                               # -1097 * 70000 / 256 = -299,960.9375
+    fy = 214258                                # -1097 * -50000 / 256 = 214,257.8125
+    fz = -85703                                # -1097 * 20000 / 256 = -85,703.125
+    assert (u, segment, t, h, f, g) == (65535, 15, 4095, -801, 29199, -1097)
+    return fx, fy, fz
+
+
 def narrow_by_hand():
-    # ex = 1501, ey = -1198, ez = -901, qs = -1500, qt = 1300
+    # ex = 1501, ey = -1198, ez = -901, qs = -1500, qt = 1300, NARROW_SHIFT = 8
     r2 = 1501 ** 2 + 1198 ** 2 + 901 ** 2
     assert r2 == 4_500_006
     u = 17578                                  # 4,500,006 / 256 = 17,578.15
@@ -104,12 +119,44 @@ def narrow_by_hand():
     return fx, fy, fz
 
 
+def narrow_clipped_by_hand():
+    # The same pair with NARROW_SHIFT = 6
+    u = 65535                                  # 4,500,006 / 64 = 70,312.59, clipped
+    segment, t = 7, 4095                       # (65535 >> 1) & 4095 = 4095
+    f = 200 - 90                               # -90 * 4095 = -368,550, / 4096 = -89.98
+    g = -3274                                  # -1,950,000 * 110 / 65536 = -3273.01
+    fx = -1228568                              # -3274 * 1501 / 4 = -1,228,568.5, half to even
+    fy = 980563                                # -3274 * -1198 / 4 = 980,563
+    fz = 737468                                # -3274 * -901 / 4 = 737,468.5, half to even
+    assert (u, segment, t, f, g) == (65535, 7, 4095, 110, -3274)
+    return fx, fy, fz
+
+
 def test_near_pair_by_hand():
-    assert near_force(70000, -50000, 20000, 700, -900, NEAR_TABLE) == near_by_hand()
+    assert near_force(70000, -50000, 20000, 700, -900, NEAR_TABLE, 20) == near_by_hand()
+    assert near_force(70000, -50000, 20000, 700, -900, NEAR_TABLE, 16) == near_clipped_by_hand()
 
 
 def test_narrow_pair_by_hand():
-    assert narrow_force(1501, -1198, -901, -1500, 1300, NARROW_TABLE) == narrow_by_hand()
+    assert narrow_force(1501, -1198, -901, -1500, 1300, NARROW_TABLE, 8) == narrow_by_hand()
+    assert narrow_force(1501, -1198, -901, -1500, 1300, NARROW_TABLE, 6) == narrow_clipped_by_hand()
+
+
+def test_scaled_position_clips():
+    assert scaled_position(65535 << 20, 20) == 65535
+    assert scaled_position((65536 << 20) - 1, 20) == 65535
+    assert scaled_position(65536 << 20, 20) == 65535
+    assert scaled_position((1 << 36) - 1, 0) == 65535
+    assert scaled_position((1 << 36) - 1, 31) == 31
+    assert scaled_position(12345, 0) == 12345
+    assert scaled_position(65536, 0) == 65535
+
+
+def test_wrapped_position_is_caught(monkeypatch):
+    monkeypatch.setattr(pie_model, "scaled_position", lambda r2, shift: (r2 >> shift) & 0xFFFF)
+    near = near_force(70000, -50000, 20000, 700, -900, NEAR_TABLE, 16)
+    narrow = narrow_force(1501, -1198, -901, -1500, 1300, NARROW_TABLE, 6)
+    assert near != near_clipped_by_hand() and narrow != narrow_clipped_by_hand()
 
 
 def test_narrow_diff_rounds_down():
@@ -130,18 +177,18 @@ def test_wrong_rounding_is_caught(monkeypatch, wrong):
         return (value + (1 << (shift - 1))) >> shift if shift else value
 
     monkeypatch.setattr(pie_model, "rhe", floor if wrong == "floor" else half_up)
-    near = near_force(70000, -50000, 20000, 700, -900, NEAR_TABLE)
-    narrow = narrow_force(1501, -1198, -901, -1500, 1300, NARROW_TABLE)
+    near = near_force(70000, -50000, 20000, 700, -900, NEAR_TABLE, 20)
+    narrow = narrow_force(1501, -1198, -901, -1500, 1300, NARROW_TABLE, 8)
     assert near != near_by_hand() or narrow != narrow_by_hand()
 
 
 def test_width_check_fails_outside_specification():
     with pytest.raises(ArithmeticError):
-        near_force(131072, 0, 0, 1, 1, NEAR_TABLE)
+        near_force(131072, 0, 0, 1, 1, NEAR_TABLE, 20)
     with pytest.raises(ArithmeticError):
-        narrow_force(2048, 0, 0, 1, 1, NARROW_TABLE)
+        narrow_force(2048, 0, 0, 1, 1, NARROW_TABLE, 8)
     with pytest.raises(ArithmeticError):
-        near_force(1000, 0, 0, 4096, 4096, NEAR_TABLE)
+        near_force(1000, 0, 0, 4096, 4096, NEAR_TABLE, 20)
 
 
 def test_largest_pairs_stay_in_widths():
@@ -150,10 +197,11 @@ def test_largest_pairs_stay_in_widths():
         a16 = -(1 << 15) if low else (1 << 15) - 1
         near_table = tuple((a24, a16, a16) for _ in range(16))
         narrow_table = tuple((a16, a16) for _ in range(8))
-        for d in (131071, -131071, -131072):
-            near_force(d, d, d, -2048, -2048, near_table)
-        for e in (2047, -2048):
-            narrow_force(e, e, e, -2048, -2048, narrow_table)
+        for shift in (0, 16, 31):
+            for d in (131071, -131071, -131072):
+                near_force(d, d, d, -2048, -2048, near_table, shift)
+            for e in (2047, -2048):
+                narrow_force(e, e, e, -2048, -2048, narrow_table, shift)
 
 
 # ============================================================================
@@ -175,11 +223,16 @@ def test_reference_kernel_falls_and_agrees_between_pipelines():
         return a + ((b * ((u >> 1) & 4095)) >> 12)
 
     # The two floor steps make f rise by a unit or two between neighbours
-    values = [near_f(u) for u in range(0, 49153)]
+    values = [near_f(u) for u in range(0, 65536)]
     assert all(later <= earlier + 2 for earlier, later in zip(values, values[1:]))
     assert all(values[u + 256] < values[u] for u in range(len(values) - 256))
-    for u in range(pie_kernel.NEAR_SQ // 4, 49153, 97):
-        assert abs(near_f(u) / 256 - narrow_f(u)) <= 0.09 * near_f(u) / 256 + 1
+
+    # A narrow position counts 2^(NARROW_SHIFT + 12) of r2, a near one 2^NEAR_SHIFT
+    step = pie_kernel.NARROW_SHIFT + 12 - pie_kernel.NEAR_SHIFT
+    for u in range(pie_kernel.far_position_low() << step, 65536, 97):
+        assert abs(near_f(u) / 256 - narrow_f(u >> step)) <= 0.031 * near_f(u) / 256 + 1
+    for u in range(0, 65536, 89):
+        assert abs(near_f(u) - pie_kernel.near_kernel(u)) <= 0.0001 * pie_kernel.near_kernel(u) + 1
 
 
 def test_reference_settings_fit_registers():

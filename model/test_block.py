@@ -8,7 +8,7 @@ import pytest
 
 from pie_model import (Atom, run_block, split_passes, pair_test, pair_force, apply_register_writes,
                        memory_address, tile_and_slot, block_atom, tile_pair_counts, wrap32, add3,
-                       ZERO3, MEMORY_ATOMS, BLOCK_ATOMS)
+                       ZERO3, MEMORY_ATOMS, BLOCK_ATOMS, REG_NEAR_SHIFT, REG_NARROW_SHIFT)
 from pie_kernel import reference_settings, BOX_LO, BOX_HI
 
 
@@ -91,7 +91,7 @@ def test_results_are_sums_of_pair_forces(memory):
         for j, t in enumerate(targets):
             kind = pair_test(record, t, settings.cutoff_sq, settings.near_sq, settings.box_lo, settings.box_hi)
             if kind:
-                pair = pair_force(record, t, kind, settings.near_table, settings.narrow_table)
+                pair = pair_force(record, t, kind, settings)
                 total = add3(total, pair)
                 negative = tuple(-value for value in pair)
                 expected_sums[7 * BLOCK_ATOMS + j] = add3(expected_sums.get(7 * BLOCK_ATOMS + j, ZERO3), negative)
@@ -188,8 +188,14 @@ def test_register_writes_round_trip():
     near = tuple((rng.randint(-(1 << 23), (1 << 23) - 1), rng.randint(-32768, 32767),
                   rng.randint(-32768, 32767)) for _ in range(16))
     narrow = tuple((rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(8))
-    other = type(settings)(0x3FFFF, 0, (0, 1, 2), (0xFFFFFF, 0xFFFFFE, 0xFFFFFD), near, narrow, 31, 255)
+    other = type(settings)(0x3FFFF, 0, 31, 0, (0, 1, 2), (0xFFFFFF, 0xFFFFFE, 0xFFFFFD), near, narrow, 31, 255)
     assert apply_register_writes(other.register_writes(), settings) == other
+
+    # Bits above 4:0 of a scale write are ignored
+    writes = [(REG_NEAR_SHIFT, 0xFFFFFFE3), (REG_NARROW_SHIFT, 0x20)]
+    decoded = apply_register_writes(writes, settings)
+    assert (decoded.near_shift, decoded.narrow_shift) == (3, 0)
+    assert decoded.near_table == settings.near_table and decoded.cutoff_sq == settings.cutoff_sq
 
 
 def test_settings_outside_fields_are_refused():
@@ -197,7 +203,12 @@ def test_settings_outside_fields_are_refused():
     bad = settings.with_run(32, 1)
     with pytest.raises(ValueError):
         bad.register_writes()
-    wide = type(settings)(settings.cutoff_sq, settings.near_sq, settings.box_lo, settings.box_hi,
-                          ((1 << 23, 0, 0),) * 16, settings.narrow_table)
+    wide = type(settings)(settings.cutoff_sq, settings.near_sq, settings.near_shift, settings.narrow_shift,
+                          settings.box_lo, settings.box_hi, ((1 << 23, 0, 0),) * 16, settings.narrow_table)
     with pytest.raises(ValueError):
         wide.register_writes()
+    for near_shift, narrow_shift in ((32, 6), (16, -1)):
+        scale = type(settings)(settings.cutoff_sq, settings.near_sq, near_shift, narrow_shift,
+                               settings.box_lo, settings.box_hi, settings.near_table, settings.narrow_table)
+        with pytest.raises(ValueError):
+            scale.register_writes()

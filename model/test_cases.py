@@ -10,8 +10,8 @@ import pytest
 import make_cases
 from pie_model import (read_hex, unpack_atom, unpack_result, unpack_sum, split_register_word,
                        apply_register_writes, run_block, split_passes, pairs_by_position,
-                       tile_pair_counts, near_segment, narrow_segment,
-                       BLOCK_ATOMS, MEMORY_ATOMS, TILES, COORD_MASK)
+                       tile_pair_counts, near_distance_sq, narrow_distance_sq,
+                       BLOCK_ATOMS, POSITION_LIMIT, MEMORY_ATOMS, TILES, COORD_MASK)
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 DIGITS = {"regs": 11, "stored": 32, "stream": 32, "forces": 29, "sums": 32, "counts": 8}
@@ -247,23 +247,48 @@ def test_edges_figures():
             assert {settings.box_lo[axis], settings.box_hi[axis] - 1, settings.box_hi[axis]} <= on_axis
 
 
+def kernel_positions(stored, passes, result, settings):
+    """Unclipped scaled distance of every kept pair, by kind."""
+    records = [record for stream in passes for record in stream]
+    positions = {"near": [], "far": []}
+    for pair in result.pairs:
+        d = [a - b for a, b in zip(records[pair.position].position, stored[pair.stored].position)]
+        if pair.kind == "near":
+            positions["near"].append(near_distance_sq(*d) >> settings.near_shift)
+        else:
+            positions["far"].append(narrow_distance_sq(*d) >> settings.narrow_shift)
+    return positions
+
+
+def test_workload_segments():
+    stored, settings, passes, result = run_of("workload")
+    positions = kernel_positions(stored, passes, result, settings)
+    near = {u >> 12 for u in positions["near"]}
+    far = {u >> 13 for u in positions["far"]}
+    assert max(positions["near"] + positions["far"]) <= POSITION_LIMIT
+    assert set(range(10)) <= near <= set(range(11))
+    assert far == {1, 2, 3, 4}
+
+
 def test_tables_change_everything_and_cover_segments():
-    _, first, passes, result = run_of("tables")
+    stored, first, passes, result = run_of("tables")
     _, second, passes2, result2 = run_of("tables", "2")
     assert all(a != b for a, b in zip(first.near_table, second.near_table))
     assert all(a != b for a, b in zip(first.narrow_table, second.narrow_table))
     assert first.near_sq != second.near_sq and first.box_lo != second.box_lo and first.box_hi != second.box_hi
+    assert first.near_shift != second.near_shift and first.narrow_shift != second.narrow_shift
 
-    stored = [unpack_atom(word) for word in load("tables", "stored.hex")]
     near = set()
     narrow = set()
-    for run_result, run_passes in ((result, passes), (result2, passes2)):
-        records = [record for stream in run_passes for record in stream]
-        for pair in run_result.pairs:
-            d = [a - b for a, b in zip(records[pair.position].position, stored[pair.stored].position)]
-            (near if pair.kind == "near" else narrow).add(
-                near_segment(*d) if pair.kind == "near" else narrow_segment(*d))
-    assert near == set(range(12)) and narrow == set(range(7))
+    clipped = []
+    for run_result, run_passes, settings in ((result, passes, first), (result2, passes2, second)):
+        positions = kernel_positions(stored, run_passes, run_result, settings)
+        near |= {min(u, POSITION_LIMIT) >> 12 for u in positions["near"]}
+        narrow |= {min(u, POSITION_LIMIT) >> 13 for u in positions["far"]}
+        clipped.append([sum(u > POSITION_LIMIT for u in positions[kind]) for kind in ("near", "far")])
+        assert positions["near"] and positions["far"]
+    assert near == set(range(16)) and narrow == set(range(8))
+    assert clipped[0][0] > 0 and clipped[0][1] > 0 and clipped[1][0] > 0
 
     wrapped = 0
     for run_result in (result, result2):
