@@ -1,0 +1,44 @@
+# ============================================================================
+# checks.mk : project checks of the layouts, the scan chains and the resets
+# ============================================================================
+
+.PHONY: checks test-checks check-floorplan test-check-floorplan
+
+CHECK_BUILD   ?= build/checks
+CHECK_CORES   ?= 0-3
+CHECK_JOBS    ?= 4
+CHECK_PIN      = taskset -c $(CHECK_CORES)
+OPENROAD      ?= openroad
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+checks: check-floorplan
+test-checks: test-check-floorplan
+
+# ----------------------------------------------------------------------------
+# Floorplans and scan chains of both levels
+# ----------------------------------------------------------------------------
+# The check reads the DEF files as they stand and builds nothing. A missing
+# file fails the checks that need it.
+CHECK_INPUTS := CHECK_TILE_FLOORPLAN=build/pie_tile/floorplan.def \
+                CHECK_TILE_DEF=build/pie_tile/place.def \
+                CHECK_TILE_LEF=build/oolong_pie/views/pie_tile.lef \
+                CHECK_TOP_DEF=build/oolong_pie/place.def \
+                CHECK_TILE_FLOW=flow/pie_tile \
+                CHECK_TOP_FLOW=flow/oolong_pie
+CHECK_OPENROAD = $(CHECK_PIN) $(OPENROAD) -no_init -no_splash -exit
+
+check-floorplan:
+	@mkdir -p $(CHECK_BUILD)
+	@env $(CHECK_INPUTS) CHECK_REPORT=$(CHECK_BUILD)/floorplan_check.rpt \
+	  $(CHECK_OPENROAD) tests/checks/floorplan_check.tcl > $(CHECK_BUILD)/floorplan_check.log 2>&1; \
+	status=$$?; \
+	cat $(CHECK_BUILD)/floorplan_check.rpt 2>/dev/null || tail -5 $(CHECK_BUILD)/floorplan_check.log; \
+	tail -1 $(CHECK_BUILD)/floorplan_check.rpt 2>/dev/null | grep -qE '^[0-9]+ passed, 0 failed$$' && [ $$status = 0 ]
+
+# Each planted fault of tests/cases/floorplan_check must fail its check
+test-check-floorplan:
+	@mkdir -p $(CHECK_BUILD)
+	@env $(CHECK_INPUTS) CHECK_BUILD=$(CHECK_BUILD) CHECK_JOBS=$(CHECK_JOBS) \
+	  CHECK_OPENROAD="$(CHECK_OPENROAD)" tests/checks/floorplan_cases.sh
