@@ -2,7 +2,8 @@
 # checks.mk : project checks of the layouts, the scan chains and the resets
 # ============================================================================
 
-.PHONY: checks test-checks check-floorplan test-check-floorplan
+.PHONY: checks test-checks check-floorplan test-check-floorplan \
+        check-scan-shift test-check-scan-shift
 
 CHECK_BUILD   ?= build/checks
 CHECK_CORES   ?= 0-3
@@ -13,8 +14,8 @@ FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-checks: check-floorplan
-test-checks: test-check-floorplan
+checks: check-floorplan check-scan-shift
+test-checks: test-check-floorplan test-check-scan-shift
 
 # ----------------------------------------------------------------------------
 # Floorplans and scan chains of both levels
@@ -42,3 +43,23 @@ test-check-floorplan:
 	@mkdir -p $(CHECK_BUILD)
 	@env $(CHECK_INPUTS) CHECK_BUILD=$(CHECK_BUILD) CHECK_JOBS=$(CHECK_JOBS) \
 	  CHECK_OPENROAD="$(CHECK_OPENROAD)" tests/checks/floorplan_cases.sh
+
+# ----------------------------------------------------------------------------
+# Scan shift of the placed tile
+# ----------------------------------------------------------------------------
+SHIFT_BUILD := $(CHECK_BUILD)/scan_shift
+
+check-scan-shift:
+	@mkdir -p $(SHIFT_BUILD)
+	@CHECK_DEF=build/pie_tile/place.def CHECK_NETLIST=$(SHIFT_BUILD)/pie_tile.v \
+	  $(CHECK_OPENROAD) tests/checks/shift_netlist.tcl > $(SHIFT_BUILD)/netlist.log 2>&1 \
+	  || { tail -5 $(SHIFT_BUILD)/netlist.log; echo "FAIL  netlist    not written from build/pie_tile/place.def"; exit 1; }
+	@$(CHECK_PIN) python3 tests/checks/scan_shift.py --netlist $(SHIFT_BUILD)/pie_tile.v --work $(SHIFT_BUILD) \
+	  --jobs $(CHECK_JOBS) > $(SHIFT_BUILD)/report 2>&1; \
+	status=$$?; cat $(SHIFT_BUILD)/report; exit $$status
+
+# Each planted fault of tests/cases/scan_shift must fail a chain or the count
+test-check-scan-shift:
+	@mkdir -p $(CHECK_BUILD)
+	@env $(CHECK_INPUTS) CHECK_BUILD=$(CHECK_BUILD) CHECK_JOBS=$(CHECK_JOBS) \
+	  CHECK_OPENROAD="$(CHECK_OPENROAD)" $(CHECK_PIN) tests/checks/scan_shift_cases.sh
