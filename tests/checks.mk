@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: checks test-checks check-floorplan test-check-floorplan \
-        check-scan-shift test-check-scan-shift
+        check-scan-shift test-check-scan-shift check-reset-x test-check-reset-x
 
 CHECK_BUILD   ?= build/checks
 CHECK_CORES   ?= 0-3
@@ -14,8 +14,8 @@ FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-checks: check-floorplan check-scan-shift
-test-checks: test-check-floorplan test-check-scan-shift
+checks: check-floorplan check-scan-shift check-reset-x
+test-checks: test-check-floorplan test-check-scan-shift test-check-reset-x
 
 # ----------------------------------------------------------------------------
 # Floorplans and scan chains of both levels
@@ -63,3 +63,25 @@ test-check-scan-shift:
 	@mkdir -p $(CHECK_BUILD)
 	@env $(CHECK_INPUTS) CHECK_BUILD=$(CHECK_BUILD) CHECK_JOBS=$(CHECK_JOBS) \
 	  CHECK_OPENROAD="$(CHECK_OPENROAD)" $(CHECK_PIN) tests/checks/scan_shift_cases.sh
+
+# ----------------------------------------------------------------------------
+# Control outputs of the top RTL after the resets, in four states
+# ----------------------------------------------------------------------------
+include tools/check_sim.mk
+
+RESET_X_BUILD := $(CHECK_BUILD)/reset_x
+RESET_X_FILES := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                 tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tests/checks/reset_x_tb.sv
+
+check-reset-x:
+	@mkdir -p $(RESET_X_BUILD)
+	@$(CHECK_PIN) $(RESET_X_SIM) $(RESET_X_FILES) > $(RESET_X_BUILD)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL)  |^[0-9]+ passed, [0-9]+ failed$$' $(RESET_X_BUILD)/run.log || tail -5 $(RESET_X_BUILD)/run.log; \
+	grep -qE '^[0-9]+ passed, 0 failed$$' $(RESET_X_BUILD)/run.log && [ $$status = 0 ]
+
+# Each planted fault of tests/cases/reset_x must show an unknown output
+test-check-reset-x:
+	@mkdir -p $(CHECK_BUILD)
+	@CHECK_BUILD=$(CHECK_BUILD) RESET_X_FILES="$(RESET_X_FILES)" RESET_X_SIM="$(RESET_X_SIM)" \
+	  $(CHECK_PIN) tests/checks/reset_x_cases.sh
