@@ -67,9 +67,9 @@ module reset_x_tb #(
   endfunction
 
   task automatic verdict(input bit ok, input string name, input string figure);
+    string label;
     if (ok) passed++;
     else failed++;
-    string label;
     label = name;
     while (label.len() < 16) label = {label, " "};
     $display("%s  %s %s", ok ? "PASS" : "FAIL", label, figure);
@@ -114,7 +114,7 @@ module reset_x_tb #(
                                               unknown[index], IN_RESET + WATCH, first[index]));
     end
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed) $fatal(1, "control outputs unknown");
+    if (failed) $fatal(1, "reset check failed");
     $finish;
   end
 
