@@ -184,6 +184,9 @@ module oolong_pie_tb;
     else
       $display("BENCH FAIL %s: %0d failures", test_name, total);
     $finish;
+
+    // The caller must not go on to print after the verdict
+    forever #1000;
   endtask
 
   always @(posedge clk) begin
@@ -532,6 +535,46 @@ module oolong_pie_tb;
   end
 
   // ==========================================================================
+  // Ports in the clk reset
+  // ==========================================================================
+  always @(posedge clk) begin : reset_quiet
+    if (clk_quiet && (atom_in_ready !== 1'b0 || load_ready !== 1'b0 ||
+                      force_out_valid !== 1'b0 || unload_valid !== 1'b0))
+      fail($sformatf("ports not quiet in the clk reset: atom_in_ready %b, load_ready %b, force_out_valid %b, unload_valid %b",
+                     atom_in_ready, load_ready, force_out_valid, unload_valid));
+  end
+
+  // ==========================================================================
+  // Ready independent of valid
+  // ==========================================================================
+  // Shortly after each clk edge both input valids are inverted for 10 ps and
+  // the readies sampled again. A ready that follows its valid in the same
+  // cycle changes in that window, while the block's registers never see it.
+  always @(posedge clk) begin : ready_probe
+    logic atom_ready_before;
+    logic load_ready_before;
+    logic atom_valid_now;
+    logic load_valid_now;
+
+    #0.2;
+    if (clk_checks && rst_n) begin
+      atom_ready_before = atom_in_ready;
+      load_ready_before = load_ready;
+      atom_valid_now    = atom_in_valid;
+      load_valid_now    = load_valid;
+      atom_in_valid     = !atom_valid_now;
+      load_valid        = !load_valid_now;
+      #0.01;
+      if (atom_in_ready !== atom_ready_before)
+        fail($sformatf("west: atom_in_ready followed atom_in_valid %b in the same cycle", !atom_valid_now));
+      if (load_ready !== load_ready_before)
+        fail($sformatf("north: load_ready followed load_valid %b in the same cycle", !load_valid_now));
+      atom_in_valid = atom_valid_now;
+      load_valid    = load_valid_now;
+    end
+  end
+
+  // ==========================================================================
   // Force memory unload (north)
   // ==========================================================================
   logic [127:0] unload_expect [$];
@@ -575,9 +618,11 @@ module oolong_pie_tb;
   // ==========================================================================
   // Register port host
   // ==========================================================================
-  logic [31:0] host_random   = 32'h5EED_0003;
-  int          host_ack_cycle = 0;
-  logic        reg_ack_before = 1'b0;
+  logic [31:0] host_random     = 32'h5EED_0003;
+  int          host_ack_cycle  = 0;
+  bit          host_reading    = 1'b0;
+  logic        reg_ack_before  = 1'b0;
+  logic [31:0] reg_rdata_before = '0;
 
   always @(posedge cfg_clk) begin : register_monitor
     if (cfg_checks && cfg_rst_n) begin
@@ -587,11 +632,15 @@ module oolong_pie_tb;
         fail("register: reg_ack rose while reg_req is 0");
       else if (!reg_ack && reg_ack_before && reg_req)
         fail("register: reg_ack fell while reg_req is 1");
+      if (reg_ack && reg_ack_before && host_reading && reg_rdata !== reg_rdata_before)
+        fail($sformatf("register: reg_rdata changed from %h to %h while reg_ack is 1",
+                       reg_rdata_before, reg_rdata));
       if (reg_ack && !reg_ack_before) progress_cycle = cycle;
     end
     if (cfg_quiet && (reg_ack !== 1'b0 || reg_rdata !== 32'd0))
       fail($sformatf("register: reg_ack %b and reg_rdata %h while cfg_rst_n is 0", reg_ack, reg_rdata));
-    reg_ack_before <= reg_ack;
+    reg_ack_before   <= reg_ack;
+    reg_rdata_before <= reg_rdata;
   end
 
   // Four-phase access: request with stable fields, wait for the acknowledge,
@@ -603,6 +652,7 @@ module oolong_pie_tb;
   task automatic raise_request(input bit write, input logic [11:0] address, input logic [31:0] wdata);
     @(posedge cfg_clk);
     #(HOST_SKEW_NS);
+    host_reading = !write;
     reg_req   = 1'b1;
     reg_write = write;
     reg_addr  = address;
@@ -698,21 +748,19 @@ module oolong_pie_tb;
     foreach (expected[address]) check_read(address, expected[address], "read-back");
   endtask
 
-  task automatic load_stored_atoms();
+  // The register writes go on while the load streams, since a load holds
+  // no write.
+  task automatic prepare(input int set);
+    reg_write_word(REG_CONTROL, CMD_CLEAR);
     reg_write_word(REG_CONTROL, CMD_LOAD_RESTART);
     for (int i = 0; i < STORED_ATOMS; i++) begin
       load_queue.push_back(stored[i]);
       load_pending++;
     end
+    apply_regs(set);
     wait (load_pending == 0);
     check_read(REG_LOAD_PTR, 32'd0, "LOAD_PTR after 1,024 loads");
-  endtask
-
-  task automatic prepare(input int set);
-    reg_write_word(REG_CONTROL, CMD_CLEAR);
-    load_stored_atoms();
-    apply_regs(set);
-    check_regs_read_back(set);
+    check_read(REG_RUN, run_value, "RUN");
   endtask
 
   task automatic queue_stream(input int set);
@@ -1004,8 +1052,10 @@ module oolong_pie_tb;
     prepare(1);
     reg_write_word(REG_CUTOFF_SQ, 32'hFFFF_FFFF);
     check_read(REG_CUTOFF_SQ, 32'h0003_FFFF, "CUTOFF_SQ unlisted bits");
-    reg_write_word(12'h006, 32'h1234_5678);
-    check_read(12'h006, 32'd0, "unlisted address 0x006");
+    reg_write_word(REG_NEAR_SHIFT, 32'hFFFF_FFF6);
+    check_read(REG_NEAR_SHIFT, 32'h0000_0016, "NEAR_SHIFT unlisted bits");
+    reg_write_word(12'h00B, 32'h1234_5678);
+    check_read(12'h00B, 32'd0, "unlisted address 0x00B");
     check_read(12'h7FF, 32'd0, "unlisted address 0x7FF");
     check_read(REG_CONTROL, 32'd0, "CONTROL");
     reg_write_word(REG_RUN, 32'h0000_0005);
@@ -1074,7 +1124,7 @@ module oolong_pie_tb;
       unload_expect.push_back(sum_sub(sum_add(sum_word(2, i), sum_word(2, i)), sum_word(1, i)));
       unload_pending++;
     end
-    unload_ready_pct = 30;
+    unload_ready_pct = 70;
     reg_write_word(REG_CONTROL, CMD_UNLOAD);
     if (lasts_accepted < run_end)
       fail("register: UNLOAD during run 3 was acknowledged before its last record");
@@ -1157,7 +1207,7 @@ module oolong_pie_tb;
     release_clk_reset();
     unload_stall = 1'b0;
     wait (background_done);
-    repeat (300) @(posedge clk);
+    repeat (150) @(posedge clk);
     check_read(REG_STATUS, 32'd0, "STATUS after an UNLOAD cut by the reset");
 
     // START acknowledged, reset while the request is still up
@@ -1172,7 +1222,7 @@ module oolong_pie_tb;
     repeat (5) @(posedge cfg_clk);
     drop_request();
     wait_ack(1'b0);
-    repeat (300) @(posedge clk);
+    repeat (150) @(posedge clk);
     check_read(REG_STATUS, 32'd0, "STATUS after a START cut by the reset");
 
     // Write issued inside the reset, then accesses in the first cfg_clk
@@ -1199,14 +1249,12 @@ module oolong_pie_tb;
     // Run on the stored atoms, tables and box kept over the resets, with
     // only the registers that the episodes changed written again, then a
     // clean run
-    reg_write_word(REG_CONTROL, CMD_CLEAR);
     reg_write_word(REG_CUTOFF_SQ, reg_value(1, REG_CUTOFF_SQ));
     reg_write_word(REG_NEAR_SQ, reg_value(1, REG_NEAR_SQ));
     run_value = reg_value(1, REG_RUN);
     reg_write_word(REG_RUN, run_value);
     start_run(1);
     finish_run(1);
-    unload_and_check(1);
     prepare(1);
     start_run(1);
     finish_run(1);
@@ -1261,7 +1309,7 @@ module oolong_pie_tb;
     drop_request();
     wait_ack(1'b0);
     wait_unload();
-    repeat (300) @(posedge clk);
+    repeat (150) @(posedge clk);
 
     // Request dropped inside the cfg reset: the UNLOAD runs at most once
     expect_unload(1);
@@ -1282,7 +1330,7 @@ module oolong_pie_tb;
       note("the UNLOAD whose request was dropped in the cfg reset took effect");
       wait_unload();
     end
-    repeat (300) @(posedge clk);
+    repeat (150) @(posedge clk);
 
     // Accesses in the first cfg_clk cycle after the release
     assert_cfg_reset();

@@ -7,16 +7,18 @@ package pie_bench_pkg;
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
-  localparam logic [11:0] REG_ID        = 12'h000;
-  localparam logic [11:0] REG_CONTROL   = 12'h001;
-  localparam logic [11:0] REG_STATUS    = 12'h002;
-  localparam logic [11:0] REG_RUN       = 12'h003;
-  localparam logic [11:0] REG_CUTOFF_SQ = 12'h004;
-  localparam logic [11:0] REG_NEAR_SQ   = 12'h005;
-  localparam logic [11:0] REG_BOX_LO_X  = 12'h008;
-  localparam logic [11:0] REG_BOX_HI_X  = 12'h00C;
-  localparam logic [11:0] REG_PASS_DONE = 12'h010;
-  localparam logic [11:0] REG_LOAD_PTR  = 12'h011;
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CONTROL      = 12'h001;
+  localparam logic [11:0] REG_STATUS       = 12'h002;
+  localparam logic [11:0] REG_RUN          = 12'h003;
+  localparam logic [11:0] REG_CUTOFF_SQ    = 12'h004;
+  localparam logic [11:0] REG_NEAR_SQ      = 12'h005;
+  localparam logic [11:0] REG_NEAR_SHIFT   = 12'h006;
+  localparam logic [11:0] REG_NARROW_SHIFT = 12'h007;
+  localparam logic [11:0] REG_BOX_LO_X     = 12'h008;
+  localparam logic [11:0] REG_BOX_HI_X     = 12'h00C;
+  localparam logic [11:0] REG_PASS_DONE    = 12'h010;
+  localparam logic [11:0] REG_LOAD_PTR     = 12'h011;
 
   localparam logic [31:0] ID_VALUE         = 32'h5049_4501;
   localparam logic [31:0] CMD_START        = 32'h1;
@@ -63,6 +65,7 @@ package pie_bench_pkg;
     case (address)
       REG_RUN:                                  return 32'h0000_FF1F;
       REG_CUTOFF_SQ, REG_NEAR_SQ:               return 32'h0003_FFFF;
+      REG_NEAR_SHIFT, REG_NARROW_SHIFT:         return 32'h0000_001F;
       12'h008, 12'h009, 12'h00A,
       12'h00C, 12'h00D, 12'h00E:                return 32'h00FF_FFFF;
       default:                                  return 32'h0;
