@@ -4,7 +4,9 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS      ?= 6
+THREADS      ?= 8
+CORES        ?= 3-10
+PIN           = taskset -c $(CORES)
 
 export PLATFORM_DIR
 
@@ -14,14 +16,34 @@ export PLATFORM_DIR
 # $(1) run record stem; the script takes top, SDC, folder, threads, sources
 GATESYN      ?= gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH         = $(GATESYN) --run-record $(1).run.json $(SYNTH_SCRIPT)
+SYNTH         = $(PIN) $(GATESYN) --run-record $(1).run.json $(SYNTH_SCRIPT)
 
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 # $(1) log stem; the script follows
 LAYPNR       ?= laypnr
-LAYOUT        = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -log $(1).log -exit
+LAYOUT        = $(PIN) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -log $(1).log -exit
+
+# ----------------------------------------------------------------------------
+# Layout stream
+# ----------------------------------------------------------------------------
+# KLayout merges the routed DEF with the cells' own layouts under the
+# platform's layer map; $(1) flavours of the cells, L, SL or R
+PYTHON_EXE   ?= python3
+STREAM        = $(PIN) $(PYTHON_EXE) tools/def2gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,$(1),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(foreach flavour,$(1),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# A whole run takes up to 36 GB, so runs wait for each other on a lock that
+# lies beside the build area.
+SIGNOFF      ?= signoff
+SIGNOFF_LOCK ?= $(dir $(realpath build))signoff.lock
+SIGNOFF_RUN   = $(PIN) flock $(SIGNOFF_LOCK) $(SIGNOFF) run
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -40,4 +62,5 @@ EQ_CHECK      = cd $(realpath $(1)) && $(EQCHECK) --config $(CURDIR)/tools/$(2).
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
-TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; poppy --version; $(EQCHECK) --version
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; poppy --version; $(EQCHECK) --version; \
+                $(PYTHON_EXE) -c "import klayout.db; print('klayout', klayout.db.__version__)"
