@@ -29,3 +29,10 @@ set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
 # timed.
 set_false_path -from [get_ports test_mode]
 
+# scan_en also reaches the cfg_clk chain. There it takes a cfg_clk period,
+# not the one clk period that bounds the register port's crossing from clk:
+# behind the tree its delay counts from the mean arrival of clk, which that
+# bound would take as logic.
+set_max_delay [get_property [get_clocks cfg_clk] period] -ignore_clock_latency \
+  -from [get_ports scan_en] -to [get_clocks cfg_clk]
+

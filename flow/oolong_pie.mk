@@ -2,7 +2,8 @@
 # oolong_pie.mk : top synthesis and layout stages
 # ============================================================================
 
-.PHONY: views-top synth-top floorplan-top pdn-top ir-top place-top image-top ci-flow-top groute-top
+.PHONY: views-top synth-top floorplan-top pdn-top ir-top place-top image-top ci-flow-top \
+        cts-top groute-top route-top final-top gds-top sources-top
 
 TOP        := oolong_pie
 TOP_BUILD  := build/oolong_pie
@@ -19,17 +20,38 @@ floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top: $(TOP_BUILD)/pdn.odb
 ir-top: $(TOP_BUILD)/ir_pdn.rpt $(TOP_BUILD)/ir_place.rpt
 place-top: $(TOP_BUILD)/place.odb
+cts-top: $(TOP_BUILD)/cts.odb
+groute-top: $(TOP_BUILD)/groute.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.odb
+gds-top: $(TOP_BUILD)/oolong_pie.gds
+sources-top: signoff/oolong_pie.sources.toml
 image-top: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png
 
 # ----------------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------------
-# The abstract and timing views of the tile's placed database, one session
-# for each corner, once that database exists; until then the estimate.
-TILE_PLACED := $(wildcard $(TILE_BUILD)/place.odb)
+# The routed tile's own views once its flow has published them. Before that,
+# views of the tile's placed database, one session for each corner, and
+# before that again the estimate. The tile's files are targets of the tile
+# flow, which this include never runs: a stamp of their sums stands for them,
+# and a copy that leaves the views unchanged starts no later stage.
+TOP_TILE_DIR   := $(TILE_BUILD)/views
+TOP_TILE_FILES := $(addprefix $(TOP_TILE_DIR)/pie_tile,.lef _ss.lib _tt.lib _ff.lib)
+TOP_TILE_GDS   := $(wildcard $(TOP_TILE_DIR)/pie_tile.gds)
+TILE_ROUTED    := $(wildcard $(TOP_TILE_DIR)/pie_tile.lef)
+TILE_PLACED    := $(wildcard $(TILE_BUILD)/place.odb)
+TILE_SOURCE    := $(if $(TILE_ROUTED),$(TOP_TILE_FILES),$(TILE_PLACED))
 
-ifneq ($(TILE_PLACED),)
-$(TOP_VIEWS) &: $(TILE_PLACED) flow/oolong_pie/tile_views.tcl constraints/pie_tile.func.sdc constraints/pie_tile.ports.sdc
+$(TOP_BUILD)/views/tile.stamp: FORCE
+	$(call stamp,$(TILE_SOURCE),views)
+
+ifneq ($(TILE_ROUTED),)
+$(TOP_VIEWS) &: $(TOP_BUILD)/views/tile.stamp
+	@mkdir -p $(TOP_BUILD)/views
+	cp $(TOP_TILE_FILES) $(TOP_BUILD)/views/
+else ifneq ($(TILE_PLACED),)
+$(TOP_VIEWS) &: $(TOP_BUILD)/views/tile.stamp flow/oolong_pie/tile_views.tcl constraints/pie_tile.func.sdc constraints/pie_tile.ports.sdc
 	@mkdir -p $(TOP_BUILD)/views
 	for corner in SS TT FF; do \
 	  FLOW_CORNER=$$corner FLOW_VIEWS=$(TOP_BUILD)/views $(TILE_ENV) FLOW_THREADS=$(TOP_THREADS) \
@@ -71,10 +93,41 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
+$(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb))
+$(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb))
+$(eval $(call top_stage,final,$(TOP_BUILD)/route.odb))
 
 # ----------------------------------------------------------------------------
-# Static IR drop and pictures
+# GDS
 # ----------------------------------------------------------------------------
+# The final DEF with the standard cells' layouts and the tile's own. The
+# SRAMs have no layout in the platform and stay empty cells. Until the tile
+# publishes its GDS, the tile stays empty too.
+TOP_CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds R_220121a.gds) \
+                $(TOP_TILE_GDS)
+TOP_EMPTY    := $(if $(TOP_TILE_GDS),^fakeram_256x128$$,^(fakeram_256x128|pie_tile)$$)
+TOP_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef R_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_BUILD)/views/pie_tile.lef
+
+$(TOP_BUILD)/gds.stamp: FORCE
+	$(call stamp,$(TOP_CELL_GDS),$(TOP_EMPTY))
+
+$(TOP_BUILD)/oolong_pie.gds: $(TOP_BUILD)/final.odb tools/top_gds.py $(TOP_BUILD)/gds.stamp
+	$(call TOP_GDS,$(TOP_BUILD)/final.def,$(TOP_LEFS),$(TOP_CELL_GDS),$(TOP_EMPTY),$@) \
+	  > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/gds.log
+
+# ----------------------------------------------------------------------------
+# Static IR drop, sign-off feed points and pictures
+# ----------------------------------------------------------------------------
+# The sign-off's feed points are those of the drop analysis: the bump pads
+# on the M9 straps of the grid. The file is committed with this rule.
+signoff/oolong_pie.sources.toml: $(TOP_BUILD)/pdn.odb flow/oolong_pie/sources.tcl
+	$(TOP_ENV) FLOW_SOURCES=$@ $(call TOP_LAYOUT,$(TOP_BUILD)/sources) flow/oolong_pie/sources.tcl \
+	  > /dev/null || { tail -20 $(TOP_BUILD)/sources.log; exit 1; }
+
 $(TOP_BUILD)/ir_%.rpt: $(TOP_BUILD)/%.odb flow/oolong_pie/ir.tcl
 	FLOW_STAGE=$* $(TOP_ENV) $(call TOP_LAYOUT,$(TOP_BUILD)/ir_$*) flow/oolong_pie/ir.tcl \
 	  > /dev/null || { tail -20 $(TOP_BUILD)/ir_$*.log; exit 1; }
@@ -95,11 +148,3 @@ ci-flow-top: $(TOP_BUILD)/place.odb
 	    > /dev/null || { cat $(TOP_BUILD)/check.$$mode.rpt; exit 1; }; \
 	  head -2 $(TOP_BUILD)/check.$$mode.rpt; \
 	done
-
-# Trial global route of the placed top, congestion by region of the spine
-groute-top: $(TOP_BUILD)/groute.rpt
-
-$(TOP_BUILD)/groute.rpt: $(TOP_BUILD)/place.odb flow/oolong_pie/groute.tcl
-	$(TOP_ENV) $(call TOP_LAYOUT,$(TOP_BUILD)/groute) flow/oolong_pie/groute.tcl \
-	  > /dev/null || { tail -20 $(TOP_BUILD)/groute.log; exit 1; }
-	@cat $@

@@ -1,20 +1,25 @@
 # ============================================================================
-# groute.tcl : trial global route of the placed top, congestion by region
+# groute.tcl : oolong_pie global route, congestion by region and repair
 # ============================================================================
-# Reads the placed database and changes nothing in it. The spine's bands
-# above and below the SRAM groups are the first place that runs short.
+# The spine's bands above and below the SRAM groups and its middle, where
+# the crossbar legs and the partial buses meet, are the first places that
+# run short. Congestion is read there before repair moves anything.
 
 source flow/oolong_pie/setup.tcl
 source flow/lib/top_floorplan.tcl
 source flow/lib/top_power.tcl
+source flow/lib/top_clock.tcl
 
 read_top_views
-read_db $build/place.odb
+read_db $build/cts.odb
+set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 set_asap7_wires
+set_dont_use $dont_use
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -allow_congestion -congestion_report_file $build/groute_congestion.rpt
 
 # ----------------------------------------------------------------------------
@@ -86,3 +91,25 @@ foreach key [lsort [dict keys $totals]] {
 close $out
 puts [read [set file [open $build/groute.rpt]]]
 close $file
+
+# ----------------------------------------------------------------------------
+# Repair on the global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage $build groute
+set clock_report [open $build/groute.clock.rpt w]
+with_output_to_variable figures { top_clock_figures $tile $tile_lib $sram }
+puts $clock_report $figures
+close $clock_report
+puts $figures
+save_stage $build groute

@@ -73,3 +73,31 @@ set bump_pad      16.0
 # ----------------------------------------------------------------------------
 set place_density 0.5
 set clk_chains    7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The trunk's buffers stand up to 240 um apart on wide M6 and M7: a longer
+# wire costs less than another buffer's delay there. The slew aim at SS
+# leaves the typical corner's 60 ps limit a quarter in hand.
+set trunk_cell      BUFx16f_ASAP7_75t_L
+set trunk_step      240.0
+set clock_gate_cell ICGx2_ASAP7_75t_SL
+set clock_slew      60.0
+set clock_skew      40.0
+set hold_margin     10.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set layer_adjustment 0.25
+
+# Row fill keeps each flavour's implant, so every flavour has its own
+set fill_cells {}
+foreach flavour {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -1,6 +1,7 @@
 # ============================================================================
 # tile_views.tcl : pie_tile abstract and timing view for the top
 # ============================================================================
+# Made from the placed tile until the routed tile publishes its own views.
 # One session for each corner, named by FLOW_CORNER (SS, TT or FF), so that the
 # view takes that corner's clock-to-output alone. The abstract comes with
 # the SS view. The constraints are the tile's function mode without its
@@ -49,6 +50,15 @@ foreach name {pie_tile.func.sdc pie_tile.ports.sdc} {
 read_sdc $views/pie_tile.func.sdc
 set_asap7_wires
 estimate_parasitics -placement
+
+# The placed tile has no tree yet. Its budget of 250 ps at SS stands in as
+# ideal latency, scaled at the faster corners as a clock buffer's delay is,
+# so that the arcs and clock tree paths carry it as the routed tile's will.
+# A root buffer gives the clk pin the load of a tree's first cell in place
+# of the 650 fF of every flop behind it.
+set tree_budget [dict get {SS 250.0 TT 182.5 FF 142.5} $corner]
+set_clock_latency $tree_budget [get_clocks clk]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk -buffer_name clk_root -net_name clk_root
 
 # ----------------------------------------------------------------------------
 # Views
