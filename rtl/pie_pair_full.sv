@@ -11,6 +11,7 @@ module pie_pair_full
   input  logic                     table_write,
   input  logic [REG_ADDR_W-1:0]    table_addr,
   input  logic [REG_DATA_W-1:0]    table_data,
+  input  logic [4:0]               shift,
   input  logic                     in_valid,
   input  logic [DIFF_FULL_W-1:0]   in_dx,
   input  logic [DIFF_FULL_W-1:0]   in_dy,
@@ -155,28 +156,36 @@ module pie_pair_full
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: sum of x and y squares
+  // Stage 3: squared distance
   // --------------------------------------------------------------------------
-  logic        [35:0]         s3_square_xy;
-  logic        [34:0]         s3_square_z;
+  // A carry-save layer reduces the three squares to two words, so the stage
+  // holds a single add.
+  logic        [35:0]         save_sum;
+  logic        [35:0]         save_carry;
+  logic        [35:0]         s3_distance_sq;
   logic signed [17:0]         s3_diff [3];
   logic signed [11:0]         s3_qs;
   logic signed [11:0]         s3_qt;
   logic        [ORIGIN_W-1:0] s3_origin;
 
+  assign save_sum   = {1'b0, s2_square[0] ^ s2_square[1] ^ s2_square[2]};
+  assign save_carry = {(s2_square[0] & s2_square[1])
+                     | (s2_square[0] & s2_square[2])
+                     | (s2_square[1] & s2_square[2]), 1'b0};
+
   always_ff @(posedge stage_clk[3]) begin
-    s3_square_xy <= {1'b0, s2_square[0]} + {1'b0, s2_square[1]};
-    s3_square_z  <= s2_square[2];
-    s3_diff      <= s2_diff;
-    s3_qs        <= s2_qs;
-    s3_qt        <= s2_qt;
-    s3_origin    <= s2_origin;
+    s3_distance_sq <= save_sum + save_carry;
+    s3_diff        <= s2_diff;
+    s3_qs          <= s2_qs;
+    s3_qt          <= s2_qt;
+    s3_origin      <= s2_origin;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: squared distance, segment and c
+  // Stage 4: scaled distance, segment and c
   // --------------------------------------------------------------------------
-  logic        [35:0]         distance_sq;
+  logic        [35:0]         scaled;
+  logic        [15:0]         position;
   logic        [11:0]         t;
   logic signed [15:0]         s4_c;
   logic        [3:0]          s4_segment;
@@ -186,9 +195,10 @@ module pie_pair_full
   logic signed [11:0]         s4_qt;
   logic        [ORIGIN_W-1:0] s4_origin;
 
-  assign distance_sq = s3_square_xy + {1'b0, s3_square_z};
-  assign c_segment   = distance_sq[35:32];
-  assign t           = distance_sq[31:20];
+  assign scaled    = s3_distance_sq >> shift;
+  assign position  = |scaled[35:16] ? 16'hFFFF : scaled[15:0];
+  assign c_segment = position[15:12];
+  assign t         = position[11:0];
 
   always_ff @(posedge stage_clk[4]) begin
     s4_c       <= table_c;

@@ -11,6 +11,7 @@ module pie_pair_narrow
   input  logic                     table_write,
   input  logic [REG_ADDR_W-1:0]    table_addr,
   input  logic [REG_DATA_W-1:0]    table_data,
+  input  logic [4:0]               shift,
   input  logic                     in_valid,
   input  logic [DIFF_NARROW_W-1:0] in_ex,
   input  logic [DIFF_NARROW_W-1:0] in_ey,
@@ -110,28 +111,36 @@ module pie_pair_narrow
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: sum of x and y squares
+  // Stage 2: squared distance
   // --------------------------------------------------------------------------
-  logic        [23:0]         s2_square_xy;
-  logic        [22:0]         s2_square_z;
+  // A carry-save layer reduces the three squares to two words, so the stage
+  // holds a single add.
+  logic        [23:0]         save_sum;
+  logic        [23:0]         save_carry;
+  logic        [23:0]         s2_distance_sq;
   logic signed [11:0]         s2_diff [3];
   logic signed [11:0]         s2_qs;
   logic signed [11:0]         s2_qt;
   logic        [ORIGIN_W-1:0] s2_origin;
 
+  assign save_sum   = {1'b0, s1_square[0] ^ s1_square[1] ^ s1_square[2]};
+  assign save_carry = {(s1_square[0] & s1_square[1])
+                     | (s1_square[0] & s1_square[2])
+                     | (s1_square[1] & s1_square[2]), 1'b0};
+
   always_ff @(posedge stage_clk[2]) begin
-    s2_square_xy <= {1'b0, s1_square[0]} + {1'b0, s1_square[1]};
-    s2_square_z  <= s1_square[2];
-    s2_diff      <= s1_diff;
-    s2_qs        <= s1_qs;
-    s2_qt        <= s1_qt;
-    s2_origin    <= s1_origin;
+    s2_distance_sq <= save_sum + save_carry;
+    s2_diff        <= s1_diff;
+    s2_qs          <= s1_qs;
+    s2_qt          <= s1_qt;
+    s2_origin      <= s1_origin;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: squared distance, segment and b
+  // Stage 3: scaled distance, segment and b
   // --------------------------------------------------------------------------
-  logic        [23:0]         distance_sq;
+  logic        [23:0]         scaled;
+  logic        [15:0]         position;
   logic        [11:0]         t;
   logic signed [15:0]         s3_b;
   logic        [2:0]          s3_segment;
@@ -141,9 +150,10 @@ module pie_pair_narrow
   logic signed [11:0]         s3_qt;
   logic        [ORIGIN_W-1:0] s3_origin;
 
-  assign distance_sq = s2_square_xy + {1'b0, s2_square_z};
-  assign b_segment   = distance_sq[23:21];
-  assign t           = distance_sq[20:9];
+  assign scaled    = s2_distance_sq >> shift;
+  assign position  = |scaled[23:16] ? 16'hFFFF : scaled[15:0];
+  assign b_segment = position[15:13];
+  assign t         = position[12:1];
 
   always_ff @(posedge stage_clk[3]) begin
     s3_b       <= table_b;

@@ -16,6 +16,7 @@ KIND_PAIR = 0
 KIND_WRITE = 1
 KIND_RESET = 2
 KIND_END = 3
+KIND_SHIFT = 4
 
 FIELDS = {
     "kind": (0, 4),
@@ -40,6 +41,8 @@ NARROW_BASE = 0x100
 FULL_LIMIT = 131072
 NARROW_LIMIT = 2048
 CHARGE_LIMIT = 2048
+POSITION_LIMIT = 65535
+SHIFTS = 32
 MASK32 = 0xFFFFFFFF
 
 
@@ -63,9 +66,9 @@ def rhe(value, shift):
     return (value + (1 << (shift - 1)) - 1 + ((value >> shift) & 1)) >> shift
 
 
-def read_near_force(dx, dy, dz, qs, qt, near_table):
+def read_near_force(dx, dy, dz, qs, qt, near_table, shift):
     r2 = dx * dx + dy * dy + dz * dz
-    u = r2 >> 20
+    u = min(r2 >> shift, POSITION_LIMIT)
     segment, t = u >> 12, u & 4095
     a, b, c = near_table[segment]
     h = b + ((c * t) >> 12)
@@ -74,9 +77,9 @@ def read_near_force(dx, dy, dz, qs, qt, near_table):
     return tuple(rhe(g * d, 8) & MASK32 for d in (dx, dy, dz))
 
 
-def read_narrow_force(ex, ey, ez, qs, qt, narrow_table):
+def read_narrow_force(ex, ey, ez, qs, qt, narrow_table, shift):
     r2 = ex * ex + ey * ey + ez * ez
-    u = r2 >> 8
+    u = min(r2 >> shift, POSITION_LIMIT)
     segment, t = u >> 13, (u >> 1) & 4095
     a, b = narrow_table[segment]
     f = a + ((b * t) >> 12)
@@ -100,22 +103,43 @@ def load_model(root):
 # Pipelines
 # ----------------------------------------------------------------------------
 # The squared distance stays at or below 3 * 2^34 for 18-bit differences and
-# 3 * 2^22 for 12-bit ones, so near segments 13 to 15 and narrow segment 7
-# are never read.
-class Full:
+# 3 * 2^22 for 12-bit ones. A segment can be reached while its first squared
+# distance stays below that, so the largest shift that reaches every segment
+# is 19 for the full pipeline and 7 for the narrow one. Larger shifts leave
+# the upper segments unread, and smaller ones clip more pairs.
+class Pipe:
+    def __init__(self, model):
+        self.model = model
+        self.table = [self.empty] * self.segments
+        self.known = [False] * self.segments
+        self.shift = 0
+
+    @property
+    def position_lsb(self):
+        return self.shift + self.t_lsb
+
+    @property
+    def segment_lsb(self):
+        return self.shift + self.u_segment_lsb
+
+    def locate(self, pair):
+        """Segment, t and whether the pair is clipped, at the current shift."""
+        scaled = self.distance_sq(pair) >> self.shift
+        u = min(scaled, POSITION_LIMIT)
+        return u >> self.u_segment_lsb, (u >> self.t_lsb) & 4095, scaled > POSITION_LIMIT
+
+
+class Full(Pipe):
     base = NEAR_BASE
     words = 32
     other_base = NARROW_BASE
     limit = FULL_LIMIT
     segments = 16
-    reachable_segments = 13
-    position_lsb = 20
-    segment_lsb = 32
-
-    def __init__(self, model):
-        self.model = model
-        self.table = [(0, 0, 0)] * self.segments
-        self.known = [False] * self.segments
+    empty = (0, 0, 0)
+    t_lsb = 0
+    u_segment_lsb = 12
+    distance_limit = 3 << 34
+    widest_shift = 19
 
     @staticmethod
     def random_entry(rng, extreme=False):
@@ -134,9 +158,8 @@ class Full:
                 (NEAR_BASE + 2 * segment + 1, (b & 0xFFFF) | ((c & 0xFFFF) << 16))]
 
     @staticmethod
-    def locate(pair):
-        u = sum(d * d for d in pair[:3]) >> 20
-        return u >> 12, u & 4095
+    def distance_sq(pair):
+        return sum(d * d for d in pair[:3])
 
     def apply_write(self, addr, data):
         offset = addr - NEAR_BASE
@@ -153,34 +176,30 @@ class Full:
 
     def force(self, pair):
         dx, dy, dz, qs, qt = pair
-        reading = read_near_force(dx, dy, dz, qs, qt, self.table)
+        reading = read_near_force(dx, dy, dz, qs, qt, self.table, self.shift)
         if self.model is None:
             return reading
         modelled = tuple(v & MASK32 for v in
-                         self.model.near_force(dx, dy, dz, qs, qt, list(self.table)))
+                         self.model.near_force(dx, dy, dz, qs, qt, list(self.table), self.shift))
         if modelled != reading:
             raise SystemExit(
                 f"model and reading disagree: near_force{(dx, dy, dz, qs, qt)} "
-                f"table[{(dx * dx + dy * dy + dz * dz) >> 32}]="
-                f"{self.table[(dx * dx + dy * dy + dz * dz) >> 32]} "
+                f"shift {self.shift} at {self.locate(pair)} "
                 f"model={[hex(v) for v in modelled]} reading={[hex(v) for v in reading]}")
         return modelled
 
 
-class Narrow:
+class Narrow(Pipe):
     base = NARROW_BASE
     words = 8
     other_base = NEAR_BASE
     limit = NARROW_LIMIT
     segments = 8
-    reachable_segments = 7
-    position_lsb = 9
-    segment_lsb = 21
-
-    def __init__(self, model):
-        self.model = model
-        self.table = [(0, 0)] * self.segments
-        self.known = [False] * self.segments
+    empty = (0, 0)
+    t_lsb = 1
+    u_segment_lsb = 13
+    distance_limit = 3 << 22
+    widest_shift = 7
 
     @staticmethod
     def random_entry(rng, extreme=False):
@@ -195,9 +214,8 @@ class Narrow:
         return [(NARROW_BASE + segment, (a & 0xFFFF) | ((b & 0xFFFF) << 16))]
 
     @staticmethod
-    def locate(pair):
-        u = sum(e * e for e in pair[:3]) >> 8
-        return u >> 13, (u >> 1) & 4095
+    def distance_sq(pair):
+        return sum(e * e for e in pair[:3])
 
     def apply_write(self, addr, data):
         segment = addr - NARROW_BASE
@@ -208,16 +226,15 @@ class Narrow:
 
     def force(self, pair):
         ex, ey, ez, qs, qt = pair
-        reading = read_narrow_force(ex, ey, ez, qs, qt, self.table)
+        reading = read_narrow_force(ex, ey, ez, qs, qt, self.table, self.shift)
         if self.model is None:
             return reading
         modelled = tuple(v & MASK32 for v in
-                         self.model.narrow_force(ex, ey, ez, qs, qt, list(self.table)))
+                         self.model.narrow_force(ex, ey, ez, qs, qt, list(self.table), self.shift))
         if modelled != reading:
             raise SystemExit(
                 f"model and reading disagree: narrow_force{(ex, ey, ez, qs, qt)} "
-                f"table[{(ex * ex + ey * ey + ez * ez) >> 21}]="
-                f"{self.table[(ex * ex + ey * ey + ez * ez) >> 21]} "
+                f"shift {self.shift} at {self.locate(pair)} "
                 f"model={[hex(v) for v in modelled]} reading={[hex(v) for v in reading]}")
         return modelled
 
@@ -226,9 +243,14 @@ class Narrow:
 # Stimulus
 # ----------------------------------------------------------------------------
 def distance_for(pipe, segment, position, rng):
-    """Differences whose squared distance falls in the given segment and t."""
+    """Differences whose squared distance falls in the given segment and t.
+
+    Segment pipe.segments with t 0 asks for the first clipped distance.
+    """
     low = (segment << pipe.segment_lsb) | (position << pipe.position_lsb)
-    target = low + (1 << (pipe.position_lsb - 1))
+    target = low + ((1 << pipe.position_lsb) >> 1)
+    if low > pipe.distance_limit:
+        return None
     parts = []
     rest = target
     for _ in range(3):
@@ -260,11 +282,13 @@ def random_difference(pipe, rng):
 
 def pair_stream(pipe, rng, count):
     pairs = []
-    for segment in range(pipe.reachable_segments):
-        for position in (0, 1, 2048, 4094, 4095, rng.randrange(4096)):
-            diffs = distance_for(pipe, segment, position, rng)
-            if diffs is not None:
-                pairs.append(diffs + [random_charge(rng), random_charge(rng)])
+    targets = [(segment, position) for segment in range(pipe.segments)
+               for position in (0, 1, 2048, 4094, 4095, rng.randrange(4096))]
+    targets += [(pipe.segments, 0)] * 3
+    for segment, position in targets:
+        diffs = distance_for(pipe, segment, position, rng)
+        if diffs is not None:
+            pairs.append(diffs + [random_charge(rng), random_charge(rng)])
     for dx in (-pipe.limit, pipe.limit - 1):
         for qs in (-CHARGE_LIMIT, CHARGE_LIMIT - 1):
             for qt in (-CHARGE_LIMIT, CHARGE_LIMIT - 1):
@@ -302,6 +326,8 @@ class Script:
         self.pairs = 0
         self.segments = set()
         self.positions = set()
+        self.shifts = set()
+        self.clipped = 0
 
     def write(self, addr, data):
         self.pipe.apply_write(addr, data)
@@ -322,9 +348,11 @@ class Script:
             dx, dy, dz, qs, qt = pair
             assert all(-self.pipe.limit <= d < self.pipe.limit for d in (dx, dy, dz))
             assert all(-CHARGE_LIMIT <= q < CHARGE_LIMIT for q in (qs, qt))
-            segment, position = self.pipe.locate(pair)
+            segment, position, clipped = self.pipe.locate(pair)
             self.segments.add(segment)
             self.positions.add(position)
+            self.shifts.add(self.pipe.shift)
+            self.clipped += clipped
             fx, fy, fz = self.pipe.force(pair)
             self.records.append(pack(
                 kind=KIND_PAIR, gap=random_gap(self.rng) if gaps else 0,
@@ -332,6 +360,12 @@ class Script:
                 route=self.rng.getrandbits(3), slot=self.rng.getrandbits(2),
                 tag=self.rng.getrandbits(6), fx=fx, fy=fy, fz=fz))
             self.pairs += 1
+
+    def set_shift(self, shift):
+        # Bits above 4:0 carry noise, as the tile keeps only the field.
+        self.pipe.shift = shift
+        self.records.append(pack(kind=KIND_SHIFT, gap=self.rng.randrange(3),
+                                 data=shift | (self.rng.getrandbits(27) << 5)))
 
     def reset(self, gap):
         self.records.append(pack(kind=KIND_RESET, gap=gap))
@@ -345,10 +379,11 @@ def build(pipe, seed, count):
     script = Script(pipe, rng)
     segments = list(range(pipe.segments))
 
-    # random table, decoys, dense stream
+    # random table, decoys, a shift that reaches every segment, dense stream
     rng.shuffle(segments)
     script.load_table(segments)
     script.decoys()
+    script.set_shift(pipe.widest_shift - rng.randrange(3))
     script.run_pairs(pair_stream(pipe, rng, count), gaps=False)
 
     # same table with gaps, reset with pairs in flight
@@ -359,15 +394,25 @@ def build(pipe, seed, count):
     script.reset(gap=3)
     script.run_pairs(pair_stream(pipe, rng, count // 4))
 
-    # extreme coefficients on half the segments, then a fresh random table
+    # extreme coefficients on half the segments, then every shift in turn
     script.load_table(rng.sample(range(pipe.segments), pipe.segments // 2), extreme=True)
     script.run_pairs(pair_stream(pipe, rng, count // 2))
+    shifts = list(range(SHIFTS))
+    rng.shuffle(shifts)
+    for shift in shifts:
+        script.set_shift(shift)
+        script.run_pairs(pair_stream(pipe, rng, count // 32))
+
+    # a fresh random table at a random shift
     script.load_table(range(pipe.segments))
+    script.set_shift(rng.randrange(SHIFTS))
     script.run_pairs(pair_stream(pipe, rng, count // 2))
     script.end()
     assert all(pipe.known)
-    assert script.segments == set(range(pipe.reachable_segments))
+    assert script.segments == set(range(pipe.segments))
+    assert script.shifts == set(range(SHIFTS))
     assert {0, 4095} <= script.positions
+    assert script.clipped > count // 10
     return script
 
 
@@ -402,7 +447,8 @@ def main():
             out.write(f"{record:064x}\n")
     source = "model" if model is not None else "reading"
     print(f"{args.output}: {len(records)} records, {script.pairs} pairs in segments "
-          f"0 to {max(script.segments)}, expected from {source}")
+          f"0 to {max(script.segments)} at shifts 0 to {max(script.shifts)}, "
+          f"{script.clipped} clipped, expected from {source}")
 
 
 if __name__ == "__main__":

@@ -31,6 +31,7 @@ module pie_pair_narrow_tb;
   localparam logic [3:0] KIND_WRITE = 4'd1;
   localparam logic [3:0] KIND_RESET = 4'd2;
   localparam logic [3:0] KIND_END   = 4'd3;
+  localparam logic [3:0] KIND_SHIFT = 4'd4;
 
   typedef struct packed {
     logic [31:0] fx;
@@ -50,6 +51,7 @@ module pie_pair_narrow_tb;
   logic        table_write;
   logic [11:0] table_addr;
   logic [31:0] table_data;
+  logic [4:0]  shift;
   logic        in_valid;
   logic [11:0] in_ex;
   logic [11:0] in_ey;
@@ -72,6 +74,7 @@ module pie_pair_narrow_tb;
     .table_write (table_write),
     .table_addr  (table_addr),
     .table_data  (table_data),
+    .shift       (shift),
     .in_valid    (in_valid),
     .in_ex       (in_ex),
     .in_ey       (in_ey),
@@ -214,6 +217,16 @@ module pie_pair_narrow_tb;
     step();
   endtask
 
+  // The tile changes a scale only while its pipelines are empty.
+  task automatic set_shift(logic [255:0] record);
+    while (expected.size() != 0) begin
+      idle();
+    end
+    drive_noise();
+    shift = record[DATA_LSB +: 5];
+    step();
+  endtask
+
   task automatic reset_in_flight();
     drive_noise();
     rst_n = 1'b0;
@@ -247,6 +260,7 @@ module pie_pair_narrow_tb;
 
     scan_en = 1'b0;
     rst_n   = 1'b0;
+    shift   = 5'($urandom);
     drive_noise();
     repeat (4) step();
     rst_n = 1'b1;
@@ -261,6 +275,7 @@ module pie_pair_narrow_tb;
         KIND_PAIR:  send_pair(record);
         KIND_WRITE: write_table(record);
         KIND_RESET: reset_in_flight();
+        KIND_SHIFT: set_shift(record);
         KIND_END:   ended = 1'b1;
         default: begin
           fail($sformatf("record %0d has no known kind", index));
