@@ -39,19 +39,21 @@ module pie_reg_port
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_ID        = 12'h000;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_CONTROL   = 12'h001;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_STATUS    = 12'h002;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_RUN       = 12'h003;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_CUTOFF_SQ = 12'h004;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_NEAR_SQ   = 12'h005;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_BOX_LO    = 12'h008;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_BOX_HI    = 12'h00C;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_PASS_DONE = 12'h010;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_LOAD_PTR  = 12'h011;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_NARROW    = 12'h100;
-  localparam logic [REG_ADDR_W-1:0] ADDRESS_NEAR      = 12'h200;
-  localparam logic [REG_DATA_W-1:0] ID_VALUE          = 32'h5049_4501;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_ID           = 12'h000;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_CONTROL      = 12'h001;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_STATUS       = 12'h002;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_RUN          = 12'h003;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_CUTOFF_SQ    = 12'h004;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_NEAR_SQ      = 12'h005;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_NEAR_SHIFT   = 12'h006;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_NARROW_SHIFT = 12'h007;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_BOX_LO       = 12'h008;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_BOX_HI       = 12'h00C;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_PASS_DONE    = 12'h010;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_LOAD_PTR     = 12'h011;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_NARROW       = 12'h100;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_NEAR         = 12'h200;
+  localparam logic [REG_DATA_W-1:0] ID_VALUE             = 32'h5049_4501;
 
   logic                  request;
   logic                  acknowledge;
@@ -66,6 +68,8 @@ module pie_reg_port
 
   logic [RADIUS_SQ_W-1:0] cutoff_sq;
   logic [RADIUS_SQ_W-1:0] near_sq;
+  logic [4:0]             near_shift;
+  logic [4:0]             narrow_shift;
   logic [COORD_W-1:0]     box_lo [3];
   logic [COORD_W-1:0]     box_hi [3];
 
@@ -132,6 +136,26 @@ module pie_reg_port
     .data_out (near_sq)
   );
 
+  pie_gated_register #(
+    .WIDTH (5)
+  ) u_near_shift (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (write_perform && reg_addr == ADDRESS_NEAR_SHIFT),
+    .data_in  (reg_wdata[4:0]),
+    .data_out (near_shift)
+  );
+
+  pie_gated_register #(
+    .WIDTH (5)
+  ) u_narrow_shift (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (write_perform && reg_addr == ADDRESS_NARROW_SHIFT),
+    .data_in  (reg_wdata[4:0]),
+    .data_out (narrow_shift)
+  );
+
   for (genvar a = 0; a < 3; a++) begin : g_box
     pie_gated_register #(
       .WIDTH (COORD_W)
@@ -155,11 +179,11 @@ module pie_reg_port
   end
 
   // --------------------------------------------------------------------------
-  // Writes the tiles keep: radii, box and kernel tables
+  // Writes the tiles keep: radii, scales, box and kernel tables
   // --------------------------------------------------------------------------
   always_comb begin
     tile_write = 1'b0;
-    if (reg_addr == ADDRESS_CUTOFF_SQ || reg_addr == ADDRESS_NEAR_SQ) tile_write = 1'b1;
+    if (reg_addr[11:2] == ADDRESS_CUTOFF_SQ[11:2]) tile_write = 1'b1;
     if (reg_addr[11:2] == ADDRESS_BOX_LO[11:2] && reg_addr[1:0] != 2'd3) tile_write = 1'b1;
     if (reg_addr[11:2] == ADDRESS_BOX_HI[11:2] && reg_addr[1:0] != 2'd3) tile_write = 1'b1;
     if (reg_addr[11:3] == ADDRESS_NARROW[11:3]) tile_write = 1'b1;
@@ -181,6 +205,8 @@ module pie_reg_port
       ADDRESS_RUN:               read_value = {16'd0, run_count, 3'd0, run_first};
       ADDRESS_CUTOFF_SQ:         read_value[RADIUS_SQ_W-1:0] = cutoff_sq;
       ADDRESS_NEAR_SQ:           read_value[RADIUS_SQ_W-1:0] = near_sq;
+      ADDRESS_NEAR_SHIFT:        read_value[4:0] = near_shift;
+      ADDRESS_NARROW_SHIFT:      read_value[4:0] = narrow_shift;
       ADDRESS_BOX_LO:            read_value[COORD_W-1:0] = box_lo[0];
       ADDRESS_BOX_LO + 12'd1:    read_value[COORD_W-1:0] = box_lo[1];
       ADDRESS_BOX_LO + 12'd2:    read_value[COORD_W-1:0] = box_lo[2];

@@ -85,6 +85,8 @@ module pie_tile
   logic [REG_DATA_W-1:0]              write_data;
   logic [RADIUS_SQ_W-1:0]             cutoff_sq;
   logic [RADIUS_SQ_W-1:0]             near_sq;
+  logic [4:0]                         near_shift;
+  logic [4:0]                         narrow_shift;
   logic [2:0][COORD_W-1:0]            box_lo;
   logic [2:0][COORD_W-1:0]            box_hi;
   logic                               table_write;
@@ -98,19 +100,21 @@ module pie_tile
   logic [SLOTS-1:0][2:0][FACE_W-1:0]  slot_face_high;
 
   pie_tile_registers u_registers (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .write_valid (write_valid),
-    .write_addr  (write_addr),
-    .write_data  (write_data),
-    .cutoff_sq   (cutoff_sq),
-    .near_sq     (near_sq),
-    .box_lo      (box_lo),
-    .box_hi      (box_hi),
-    .table_write (table_write),
-    .table_addr  (table_addr),
-    .table_data  (table_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_valid  (write_valid),
+    .write_addr   (write_addr),
+    .write_data   (write_data),
+    .cutoff_sq    (cutoff_sq),
+    .near_sq      (near_sq),
+    .near_shift   (near_shift),
+    .narrow_shift (narrow_shift),
+    .box_lo       (box_lo),
+    .box_hi       (box_hi),
+    .table_write  (table_write),
+    .table_addr   (table_addr),
+    .table_data   (table_data)
   );
 
   pie_slots u_slots (
@@ -269,6 +273,7 @@ module pie_tile
       .table_write (table_write),
       .table_addr  (table_addr),
       .table_data  (table_data),
+      .shift       (narrow_shift),
       .in_valid    (issue_valid[k]),
       .in_ex       (pair[0 * DIFF_NARROW_W +: DIFF_NARROW_W]),
       .in_ey       (pair[1 * DIFF_NARROW_W +: DIFF_NARROW_W]),
@@ -313,6 +318,7 @@ module pie_tile
     .table_write (table_write),
     .table_addr  (table_addr),
     .table_data  (table_data),
+    .shift       (near_shift),
     .in_valid    (full_in_valid),
     .in_dx       (full_in_difference[0]),
     .in_dy       (full_in_difference[1]),

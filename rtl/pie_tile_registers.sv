@@ -1,5 +1,5 @@
 // ============================================================================
-// pie_tile_registers.sv : tile copies of radii, box and table writes
+// pie_tile_registers.sv : tile copies of radii, scales, box and tables
 // ============================================================================
 
 module pie_tile_registers
@@ -15,6 +15,8 @@ module pie_tile_registers
 
   output logic [RADIUS_SQ_W-1:0]      cutoff_sq,
   output logic [RADIUS_SQ_W-1:0]      near_sq,
+  output logic [4:0]                  near_shift,
+  output logic [4:0]                  narrow_shift,
   output logic [2:0][COORD_W-1:0]     box_lo,
   output logic [2:0][COORD_W-1:0]     box_hi,
 
@@ -26,10 +28,12 @@ module pie_tile_registers
   // --------------------------------------------------------------------------
   // Register addresses
   // --------------------------------------------------------------------------
-  localparam logic [REG_ADDR_W-1:0] ADDR_CUTOFF_SQ = 12'h004;
-  localparam logic [REG_ADDR_W-1:0] ADDR_NEAR_SQ   = 12'h005;
-  localparam logic [REG_ADDR_W-1:0] ADDR_BOX_LO_X  = 12'h008;
-  localparam logic [REG_ADDR_W-1:0] ADDR_BOX_HI_X  = 12'h00C;
+  localparam logic [REG_ADDR_W-1:0] ADDR_CUTOFF_SQ    = 12'h004;
+  localparam logic [REG_ADDR_W-1:0] ADDR_NEAR_SQ      = 12'h005;
+  localparam logic [REG_ADDR_W-1:0] ADDR_NEAR_SHIFT   = 12'h006;
+  localparam logic [REG_ADDR_W-1:0] ADDR_NARROW_SHIFT = 12'h007;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BOX_LO_X     = 12'h008;
+  localparam logic [REG_ADDR_W-1:0] ADDR_BOX_HI_X     = 12'h00C;
 
   // --------------------------------------------------------------------------
   // Radii
@@ -57,6 +61,34 @@ module pie_tile_registers
 
   always_ff @(posedge clk_near) begin
     near_sq <= write_data[RADIUS_SQ_W-1:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Kernel scales
+  // --------------------------------------------------------------------------
+  logic clk_near_shift;
+  logic clk_narrow_shift;
+
+  pie_clock_gate u_gate_near_shift (
+    .clk         (clk),
+    .enable      (write_valid && write_addr == ADDR_NEAR_SHIFT),
+    .test_enable (scan_en),
+    .gated_clk   (clk_near_shift)
+  );
+
+  pie_clock_gate u_gate_narrow_shift (
+    .clk         (clk),
+    .enable      (write_valid && write_addr == ADDR_NARROW_SHIFT),
+    .test_enable (scan_en),
+    .gated_clk   (clk_narrow_shift)
+  );
+
+  always_ff @(posedge clk_near_shift) begin
+    near_shift <= write_data[4:0];
+  end
+
+  always_ff @(posedge clk_narrow_shift) begin
+    narrow_shift <= write_data[4:0];
   end
 
   // --------------------------------------------------------------------------

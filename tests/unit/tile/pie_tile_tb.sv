@@ -83,6 +83,8 @@ module pie_tile_tb;
   logic [31:0]  pass_sum [SLOTS][3];
   longint       cutoff_sq;
   longint       near_sq;
+  longint       near_shift;
+  longint       narrow_shift;
   longint       box_lo [3];
   longint       box_hi [3];
   longint       narrow_a [8];
@@ -193,7 +195,8 @@ module pie_tile_tb;
     longint f;
     longint g;
     r2      = d[0] * d[0] + d[1] * d[1] + d[2] * d[2];
-    u       = r2 >> 20;
+    u       = r2 >> near_shift;
+    if (u > 65535) u = 65535;
     segment = u >> 12;
     t       = u & 4095;
     h       = near_b[segment] + ((near_c[segment] * t) >>> 12);
@@ -213,7 +216,8 @@ module pie_tile_tb;
     longint g;
     for (int a = 0; a < 3; a++) e[a] = d[a] >>> NARROW_SHIFT;
     r2      = e[0] * e[0] + e[1] * e[1] + e[2] * e[2];
-    u       = r2 >> 8;
+    u       = r2 >> narrow_shift;
+    if (u > 65535) u = 65535;
     segment = u >> 13;
     t       = (u >> 1) & 4095;
     f       = narrow_a[segment] + ((narrow_b[segment] * t) >>> 12);
@@ -244,6 +248,8 @@ module pie_tile_tb;
     add_word(1'b1, word);
     if (address == 'h004) cutoff_sq = longint'(value[17:0]);
     if (address == 'h005) near_sq = longint'(value[17:0]);
+    if (address == 'h006) near_shift = longint'(value[4:0]);
+    if (address == 'h007) narrow_shift = longint'(value[4:0]);
     if (address >= 'h008 && address <= 'h00A) box_lo[address - 'h008] = longint'(value[23:0]);
     if (address >= 'h00C && address <= 'h00E) box_hi[address - 'h00C] = longint'(value[23:0]);
     if (address >= 'h100 && address <= 'h107) begin
@@ -318,9 +324,13 @@ module pie_tile_tb;
     return longint'($urandom_range((1 << bits) - 1)) - (longint'(1) << (bits - 1));
   endfunction
 
+  // The scales are drawn so that some pairs clip and others spread over the
+  // segments. Bits above 4:0 carry noise.
   function automatic void write_setup(longint cutoff, longint near, longint low, longint high);
     add_write('h004, 32'(cutoff));
     add_write('h005, 32'(near));
+    add_write('h006, {27'($urandom), 5'($urandom_range(20, 12))});
+    add_write('h007, {27'($urandom), 5'($urandom_range(9, 2))});
     for (int a = 0; a < 3; a++) begin
       add_write('h008 + a, 32'(low));
       add_write('h00C + a, 32'(high));
