@@ -22,6 +22,20 @@ module oolong_pie_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = default_case(test_name);
   end
 
+  // Each test starts its alias reads at another place in the list
+  function automatic int test_offset(input string test);
+    case (test)
+      "backpressure": return 0;
+      "workload":     return 54;
+      "back_to_back": return 82;
+      "sorted":       return 110;
+      "reset_clk":    return 20;
+      "sweeps":       return 40;
+      "cluster":      return 70;
+      default:        return 95;
+    endcase
+  endfunction
+
   function automatic string default_case(input string test);
     case (test)
       "registers":   return "tables";
@@ -155,6 +169,9 @@ module oolong_pie_tb;
   int     accepted        = 0;
   int     results         = 0;
   int     unload_words    = 0;
+  int     load_pointer    = 0;
+  int     alias_reads     = 0;
+  logic [11:0] alias_address [$];
   int     east_hold_fails;
   int     unload_hold_fails;
   int     progress_cycle  = 0;
@@ -179,6 +196,8 @@ module oolong_pie_tb;
     total = failures + east_hold_fails + unload_hold_fails;
     $display("BENCH INFO %s case %s: %0d cycles, %0d records accepted, %0d results, %0d unload words",
              test_name, case_name, cycle, accepted, results, unload_words);
+    $display("BENCH INFO %0d of %0d register aliases read, from %0d", alias_reads, alias_address.size(),
+             test_offset(test_name));
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -522,6 +541,7 @@ module oolong_pie_tb;
         progress_cycle = cycle;
         void'(load_queue.pop_front());
         load_pending--;
+        load_pointer = (load_pointer + 1) % STORED_ATOMS;
       end
     end
 
@@ -689,6 +709,78 @@ module oolong_pie_tb;
   task automatic reg_write_word(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     reg_access(1'b1, address, data, unused);
+    note_write(address, data);
+  endtask
+
+  // ==========================================================================
+  // Register values and aliases
+  // ==========================================================================
+  // The bench keeps the value that each readable register must return while
+  // no write is in flight. A register never written since power-up is
+  // unknown and has no entry.
+  logic [31:0] shadow [logic [11:0]];
+
+  function automatic void note_write(input logic [11:0] address, input logic [31:0] data);
+    if (read_mask(address) != 0) shadow[address] = data & read_mask(address);
+    if (address == REG_CONTROL && data[3:0] == CMD_LOAD_RESTART[3:0]) load_pointer = 0;
+  endfunction
+
+  function automatic bit write_only(input logic [11:0] address);
+    return (address >= 12'h100 && address < 12'h108) || (address >= 12'h200 && address < 12'h220);
+  endfunction
+
+  // Known value of an address while a run goes on, 0 if unknown
+  function automatic bit run_value_known(input logic [11:0] address, output logic [31:0] value);
+    value = '0;
+    case (address)
+      REG_ID:                    value = ID_VALUE;
+      REG_CONTROL:               value = '0;
+      REG_STATUS, REG_PASS_DONE: return 1'b0;
+      REG_LOAD_PTR:              value = 32'(load_pointer);
+      default: begin
+        if (write_only(address)) return 1'b0;
+        if (read_mask(address) != 0) begin
+          if (!shadow.exists(address)) return 1'b0;
+          value = shadow[address];
+        end
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
+  // Every address one bit away from a readable register. A decoder that
+  // ignores or sticks one address bit answers on one of them.
+  int          alias_next  = 0;
+
+  function automatic void build_aliases();
+    logic [11:0] readable [$];
+    logic [11:0] other;
+    bit          seen [logic [11:0]];
+    readable = '{REG_ID, REG_CONTROL, REG_STATUS, REG_RUN, REG_CUTOFF_SQ, REG_NEAR_SQ,
+                 REG_NEAR_SHIFT, REG_NARROW_SHIFT, 12'h008, 12'h009, 12'h00A,
+                 12'h00C, 12'h00D, 12'h00E, REG_PASS_DONE, REG_LOAD_PTR};
+    foreach (readable[i]) begin
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        other = readable[i] ^ (12'd1 << bit_index);
+        if (!seen.exists(other) && !write_only(other) && other != REG_STATUS && other != REG_PASS_DONE) begin
+          seen[other] = 1'b1;
+          alias_address.push_back(other);
+        end
+      end
+    end
+  endfunction
+
+  task automatic read_aliases(input int count);
+    logic [31:0] expected;
+    logic [11:0] address;
+    for (int i = 0; i < count; i++) begin
+      address    = alias_address[alias_next];
+      alias_next = (alias_next + 1) % alias_address.size();
+      if (run_value_known(address, expected)) begin
+        check_read(address, expected, "read during the run");
+        alias_reads++;
+      end
+    end
   endtask
 
   task automatic reg_read_word(input logic [11:0] address, output logic [31:0] data);
@@ -821,7 +913,7 @@ module oolong_pie_tb;
                        accepted - run_accept_base, count_of(set, COUNT_RECORDS), run_results));
         finish_bench();
       end
-      repeat (6) @(posedge cfg_clk);
+      read_aliases(2);
     end
 
     if (lasts_accepted < target_lasts) begin
@@ -907,6 +999,8 @@ module oolong_pie_tb;
     @(posedge clk);
     #0.31;
     rst_n = 1'b0;
+    shadow[REG_RUN] = '0;
+    load_pointer = 0;
     passes_allowed = lasts_accepted;
     run_boundaries.delete();
     run_certain = 1'b0;
@@ -1356,6 +1450,8 @@ module oolong_pie_tb;
     unload_random ^= 32'(seed) * 32'h27D4_EB2F;
     host_random   ^= 32'(seed) * 32'h1656_67B1;
     $display("BENCH INFO test %s case %s seed %0d clk period %0.3f ns", test_name, case_name, seed, period_ns);
+    build_aliases();
+    alias_next = test_offset(test_name) % alias_address.size();
 
     power_up();
 
