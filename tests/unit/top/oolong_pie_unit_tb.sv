@@ -237,6 +237,8 @@ module oolong_pie_unit_tb;
     register_expect(12'h011, 32'h0);
     register_write(12'h004, 32'hFFFC_0040);
     register_write(12'h005, 32'h0000_0010);
+    register_write(12'h006, 32'hFFFF_FFF0);
+    register_write(12'h007, 32'h0000_0006);
     for (int axis = 0; axis < 3; axis++) begin
       register_write(12'h008 + 12'(axis), 32'h0);
       register_write(12'h00C + 12'(axis), 32'h0080_0000);
@@ -245,6 +247,8 @@ module oolong_pie_unit_tb;
     for (int s = 0; s < 32; s++) register_write(12'h200 + 12'(s), 32'h0);
     register_expect(12'h004, 32'h0000_0040);
     register_expect(12'h005, 32'h0000_0010);
+    register_expect(12'h006, 32'h0000_0010);
+    register_expect(12'h007, 32'h0000_0006);
     register_expect(12'h00C, 32'h0080_0000);
     register_expect(12'h001, 32'h0);
     register_expect(12'h7FF, 32'h0);
