@@ -1120,6 +1120,10 @@ module oolong_pie_tb;
     read_case(2);
     unload_ready_pct = 70;
     west_idle_valid  = 1'b1;
+
+    // A slow east port keeps the tiles backed up at the ends of the short
+    // passes, so that load words of the next pass meet broadcast_stop.
+    east_ready_pct   = 35;
     prepare(1);
     start_run(1);
     finish_run(1);
