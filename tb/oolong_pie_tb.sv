@@ -729,7 +729,8 @@ module oolong_pie_tb;
     return (address >= 12'h100 && address < 12'h108) || (address >= 12'h200 && address < 12'h220);
   endfunction
 
-  // Known value of an address while a run goes on, 0 if unknown
+  // Value that an address must read while a run goes on, where the bench
+  // knows it
   function automatic bit run_value_known(input logic [11:0] address, output logic [31:0] value);
     value = '0;
     case (address)
