@@ -76,63 +76,6 @@ proc top_trunk_points {tile step} {
   list $points [list $channel_x $centre_y]
 }
 
-# Leaf nets of the tree under root, which drive register clock pins, as
-# {net x y} with the place of their buffer. Clock gates end a branch.
-proc top_leaves {root} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set leaves {}
-  set queue [list [$block findNet $root]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set leaf 0
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set inst [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF)} $master]} {
-        set leaf 1
-      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-        }
-      }
-    }
-    if {!$leaf} continue
-    foreach term [$net getITerms] {
-      if {![$term isOutputSignal]} continue
-      lassign [[$term getInst] getLocation] x y
-      lappend leaves [list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-  }
-  if {![llength $leaves]} { error "top: no leaf under $root" }
-  return $leaves
-}
-
-# Hangs a macro clock pin on the nearest leaf of the register tree that no
-# other macro took, and returns {net distance}
-proc top_hang_clock_pin {pin leaves taken} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$pin getAvgXY] found x y
-  set x [expr {double($x) / $dbu}]
-  set y [expr {double($y) / $dbu}]
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    if {[$net getName] in $taken} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { error "top: no free leaf for [[$pin getInst] getName]" }
-  $pin connect $best
-  list $best $best_distance
-}
-
 # Clock figures of clk at the loaded corner, from the late arrival of the
 # rising edge at each sink: the top's flops, the tile pins with the tile's
 # own tree added from its view, and the SRAM clock pins. Skew spans the

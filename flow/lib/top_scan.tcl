@@ -123,3 +123,151 @@ proc top_scan_stitch {flops in_ports out_ports} {
   }
   return $lengths
 }
+
+# Chains of one clock stitched again once the tree stands, so that
+# neighbours in a chain share a leaf of the tree and their shift paths need
+# few hold cells at the fast corner. Leaves are taken west to east by the
+# centre of their flops and cut into chains of equal counts, which climb
+# the west half of their band and come back down the east half, a leaf at a
+# time. Each chain keeps its ports and the cells between them and its ends,
+# and still never ends on the first stage of a synchronizer. Returns the
+# number of links between two leaves.
+proc top_scan_restitch {clock in_ports out_ports} {
+  set block [ord::get_db_block]
+  set heads [lmap port $in_ports { top_chain_head $block $port }]
+  set tails [lmap port $out_ports { top_chain_tail $block $port }]
+
+  set leaves {}
+  foreach flop [top_scan_flops $clock] {
+    lassign $flop inst x y
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $flop
+  }
+  set flops {}
+  foreach group [lsort -real -index 1 [lmap {leaf members} $leaves {
+    list $leaf [top_mean $members 1] [top_mean $members 2] $members
+  }]] {
+    lassign $group leaf x y members
+    foreach flop $members { lappend flops [list {*}$flop $leaf $x $y] }
+  }
+
+  foreach flop $flops { [[lindex $flop 0] findITerm SI] disconnect }
+  foreach tail $tails { $tail disconnect }
+
+  set chains [llength $in_ports]
+  set count  [llength $flops]
+  set links  0
+  set first  0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$count / $chains + ($chain < $count % $chains)}]
+    set band   [lrange $flops $first [expr {$first + $length - 1}]]
+    incr first $length
+
+    set parts {}
+    foreach flop $band { dict lappend parts [lindex $flop 3] $flop }
+    set parts [lsort -real -index 1 [lmap {leaf members} $parts {
+      list $leaf [lindex $members 0 4] [lindex $members 0 5] $members
+    }]]
+    set west {}
+    set east {}
+    set seen 0
+    foreach part $parts {
+      if {$seen < $length / 2} { lappend west $part } else { lappend east $part }
+      incr seen [llength [lindex $part 3]]
+    }
+    set order {}
+    foreach part [lsort -real -increasing -index 2 $west] {
+      lappend order {*}[lsort -integer -increasing -index 2 [lindex $part 3]]
+    }
+    foreach part [lsort -real -decreasing -index 2 $east] {
+      lappend order {*}[lsort -integer -decreasing -index 2 [lindex $part 3]]
+    }
+    for {set last [expr {$length - 1}]} {$last > 0} {incr last -1} {
+      if {![string match *sync.stage_1* [[lindex $order $last 0] getName]]} break
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    set previous [lindex $heads $chain]
+    set previous_leaf ""
+    foreach flop $order {
+      lassign $flop inst x y leaf
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $previous
+      }
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr links }
+      set previous_leaf $leaf
+    }
+    [lindex $tails $chain] connect $previous
+  }
+  top_remove_unread $block
+  return $links
+}
+
+proc top_mean {items index} {
+  expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item $index }]] / double([llength $items])}
+}
+
+# The net that feeds a chain's first flop, behind the port's buffers
+proc top_chain_head {block port} {
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set next ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      if {[[$term getMTerm] getName] eq "SI"} { return $net }
+      set next [[$term getInst] getFirstOutput]
+    }
+    if {$next eq "" || $next eq "NULL" || [$next getNet] eq "NULL"} { break }
+    set net [$next getNet]
+  }
+  error "top_chain_head: $port reaches no scan flop"
+}
+
+# The pin on the last flop's output net that leads to a chain's port
+proc top_chain_tail {block port} {
+  set term [$block findBTerm $port]
+  set net  [$term getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { return $term }
+    set inputs [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+    if {[llength $inputs] != 1} break
+    set term [lindex $inputs 0]
+    set net  [$term getNet]
+  }
+  error "top_chain_tail: $port is not driven through buffers by a scan flop"
+}
+
+# Buffers and inverters that fed old links and now drive nothing
+proc top_remove_unread {block} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
+
+# The scan ports of count chains from first on, as {ins outs}
+proc top_scan_ports {first count} {
+  set ins  {}
+  set outs {}
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    lappend ins  "scan_in\[$chain\]"
+    lappend outs "scan_out\[$chain\]"
+  }
+  list $ins $outs
+}

@@ -5,8 +5,9 @@
 source flow/oolong_pie/setup.tcl
 source flow/lib/top_floorplan.tcl
 source flow/lib/top_clock.tcl
+source flow/lib/top_scan.tcl
 
-read_top_views
+read_top_corners
 read_db $build/place.odb
 read_sdc $sdc
 set_asap7_wires
@@ -82,6 +83,16 @@ clock_tree_synthesis -clk_nets [list $spine_net cfg_clk] -max_slew $clock_slew -
 save_stage $build tree
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+# Neighbours on one leaf share their clock up to their pins, so a shift path
+# between them needs no hold cell at any corner.
+lassign [top_scan_ports 64 $clk_chains] clk_in clk_out
+lassign [top_scan_ports [expr {64 + $clk_chains}] 1] cfg_in cfg_out
+puts "clk chains: [top_scan_restitch clk $clk_in $clk_out] links between leaves"
+puts "cfg_clk chain: [top_scan_restitch cfg_clk $cfg_in $cfg_out] links between leaves"
+
+# ----------------------------------------------------------------------------
 # Repair on the propagated tree
 # ----------------------------------------------------------------------------
 # Port budgets now count from the registers' mean clock arrival
@@ -91,7 +102,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup
+
+# An HB delay cell stands for three or four buffers at the fast corner
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

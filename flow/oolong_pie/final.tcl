@@ -5,7 +5,7 @@
 source flow/oolong_pie/setup.tcl
 source flow/lib/top_clock.tcl
 
-read_top_views
+read_top_corners
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -10,7 +10,7 @@ source flow/lib/top_floorplan.tcl
 source flow/lib/top_power.tcl
 source flow/lib/top_clock.tcl
 
-read_top_views
+read_top_corners
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -98,7 +98,9 @@ close $file
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

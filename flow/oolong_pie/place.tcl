@@ -31,14 +31,8 @@ save_stage $build scan
 global_placement -density $place_density
 
 # Ports 64 to 70 take the clk chains and port 71 the one cfg_clk chain
-set clk_in  {}
-set clk_out {}
-for {set chain 0} {$chain < $clk_chains} {incr chain} {
-  lappend clk_in  "scan_in\[[expr {64 + $chain}]\]"
-  lappend clk_out "scan_out\[[expr {64 + $chain}]\]"
-}
-set cfg_in  [list "scan_in\[[expr {64 + $clk_chains}]\]"]
-set cfg_out [list "scan_out\[[expr {64 + $clk_chains}]\]"]
+lassign [top_scan_ports 64 $clk_chains] clk_in clk_out
+lassign [top_scan_ports [expr {64 + $clk_chains}] 1] cfg_in cfg_out
 
 puts "clk chains: [top_scan_stitch [top_scan_flops clk] $clk_in $clk_out]"
 puts "cfg_clk chains: [top_scan_stitch [top_scan_flops cfg_clk] $cfg_in $cfg_out]"

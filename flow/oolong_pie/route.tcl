@@ -4,7 +4,7 @@
 
 source flow/oolong_pie/setup.tcl
 
-read_top_views
+read_top_corners
 read_db $build/groute.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -17,8 +17,15 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -allow_congestion
 
 lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $build/route_drc.rpt -verbose 1
+set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+detailed_route {*}$route_args -output_drc $build/route_drc.rpt -verbose 1
+
+# Hold mended on the extracted wires, where the estimates of the global
+# route left a few ends a few ps short
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+unset_dont_use $hold_cells
+repair_routed_timing -hold_margin $routed_hold -route_args $route_args
+set_dont_use $hold_cells
 global_connect
 save_stage $build route
 

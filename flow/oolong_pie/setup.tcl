@@ -36,6 +36,35 @@ proc read_top_views {} {
   read_liberty $tile_lib
 }
 
+# Behind the tree, each stage times a slow and a fast corner, so that hold
+# is repaired where it is shortest. The SRAM's typical view serves both,
+# under its 10% derate.
+proc read_top_corners {} {
+  global libraries sram tile_lef build
+  set platform $::env(PLATFORM_DIR)
+  set names    {L LVT SL SLVT R RVT}
+  set dates    {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach {flavour kinds} [concat {*}$libraries] {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $platform/lef/$sram.lef
+  read_lef $tile_lef
+
+  define_corners slow fast
+  foreach corner {slow fast} tag {SS FF} {
+    foreach {flavour kinds} [concat {*}$libraries] {
+      foreach kind $kinds {
+        set stem $platform/lib/NLDM/asap7sc7p5t_${kind}_[dict get $names $flavour]_${tag}_nldm_[dict get $dates $kind]
+        read_liberty -corner $corner [lindex [glob $stem.lib*] 0]
+      }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+    read_liberty -corner $corner $build/views/pie_tile_[string tolower $tag].lib
+  }
+}
+
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFF* DHL* DLL* SDFL* ICG*
@@ -86,6 +115,11 @@ set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_slew      60.0
 set clock_skew      40.0
 set hold_margin     10.0
+
+# Hold repair takes the HB delay cells, which the ban on *xp* sizes keeps
+# from every other step. After the route it aims a few ps over zero.
+set hold_cells      {HB*xp67_ASAP7_75t_L}
+set routed_hold     3.0
 
 # ----------------------------------------------------------------------------
 # Routing
