@@ -11,7 +11,7 @@ import sys
 from pie_model import (Atom, Settings, run_block, pair_test, pack_atom, write_hex,
                        register_word, run_write, tile_pair_counts, pairs_by_position,
                        near_distance_sq, narrow_distance_sq, coarse_distance_sq, manhattan_keeps,
-                       hex_digits, BLOCK_ATOMS, MEMORY_ATOMS, TILES, COORD_MASK, DIFF_LIMIT,
+                       scaled_position, hex_digits, BLOCK_ATOMS, MEMORY_ATOMS, TILES, COORD_MASK, DIFF_LIMIT,
                        POSITION_LIMIT, ATOM_BITS, RESULT_BITS, SUM_BITS)
 from pie_kernel import reference_settings
 
@@ -722,6 +722,362 @@ def make_tables(directory, seed=7):
 
 
 # ============================================================================
+# Faces, ties and every segment in every tile
+# ============================================================================
+# Each pass puts all 32 stored atoms of its block on one point near a corner
+# of the box, so that every streamed atom meets every pair test with the
+# same distances. The roles give the face distance of that point on x, y and
+# z: L is 73,728 to 122,879, S is L with bits 0 to 16 inverted, N is just
+# outside the box, T is 1 and M is 88,000 to 97,999. Every face register of
+# every slot sees the four roles L, S, N and T over the ten passes.
+FACES_PASSES = (
+    ((0, 0, 0), "LSN"),
+    ((1, 1, 1), "LSN"),
+    ((0, 1, 1), "SLT"),
+    ((1, 0, 0), "SLT"),
+    ((0, 1, 0), "MMM"),
+    ((1, 0, 1), "NTL"),
+    ((0, 1, 0), "NTL"),
+    ((0, 0, 1), "TNS"),
+    ((1, 1, 0), "TNS"),
+    ((1, 0, 1), "MMM"),
+)
+FACES_RUN_PASSES = 5
+FACES_FIRST      = (4, 9)
+FACES_NEAR_SQ    = 0x2000
+FACES_SHIFTS     = (14, 7)
+FACES_NEAR_EACH  = 8
+FACES_FAR_EACH   = 3
+FACE_REACH       = DIFF_LIMIT + 1
+SUBSETS          = ((0,), (1,), (2,), (0, 1), (0, 2), (1, 2), (0, 1, 2))
+
+
+def faces_boxes(rng):
+    """Two boxes whose bounds differ in every bit but bit 23 of hi.
+
+    The second box takes lo2 = ~lo1, and the sizes of the two boxes add up
+    to 2^23, so that hi2 = ~hi1 with bit 23 set in both.
+    """
+    lows = [[], []]
+    highs = [[], []]
+    for _ in range(3):
+        low = rng.randrange(0x300000, 0x400000)
+        second_size = low - rng.randrange(300000, 400000)
+        lows[0].append(low)
+        highs[0].append(low + (1 << 23) - second_size)
+        lows[1].append(COORD_MASK - low)
+        highs[1].append(COORD_MASK - low + second_size)
+    return [(tuple(lo), tuple(hi)) for lo, hi in zip(lows, highs)]
+
+
+def random_tables(rng):
+    near = tuple((rng.randint(-(1 << 23), (1 << 23) - 1), rng.randint(-(1 << 15), (1 << 15) - 1),
+                  rng.randint(-(1 << 15), (1 << 15) - 1)) for _ in range(16))
+    narrow = tuple((rng.randint(-(1 << 15), (1 << 15) - 1), rng.randint(-(1 << 15), (1 << 15) - 1))
+                   for _ in range(8))
+    return near, narrow
+
+
+def inverted_tables(near, narrow):
+    return (tuple(tuple(~value for value in entry) for entry in near),
+            tuple(tuple(~value for value in entry) for entry in narrow))
+
+
+def role_faces(rng):
+    """Face distance of each role on each axis and side."""
+    faces = {}
+    for axis in range(3):
+        for side in range(2):
+            large = rng.randrange(65536 + 8192, 131072 - 8192)
+            faces[axis, side] = {"L": large, "S": large ^ 0x1FFFF, "N": -rng.randrange(1, 4096), "T": 1}
+    return faces
+
+
+def corner_point(sides, faces, box):
+    lo, hi = box
+    return [lo[axis] + faces[axis] - 1 if sides[axis] == 0 else hi[axis] - faces[axis] for axis in range(3)]
+
+
+def split_outside(rng, total, bounds):
+    """Outside distances with the given sum, each within its bounds, or None."""
+    if not sum(low for low, _ in bounds) <= total <= sum(high for _, high in bounds):
+        return None
+    values = []
+    rest = total
+    for number, (low, high) in enumerate(bounds):
+        later = bounds[number + 1:]
+        least = max(low, rest - sum(top for _, top in later))
+        most = min(high, rest - sum(bottom for bottom, _ in later))
+        values.append(rng.randint(least, most))
+        rest -= values[-1]
+    return values
+
+
+class FacesPass:
+    """Streamed atoms of one pass against the corner point of its block."""
+
+    def __init__(self, rng, box, sides, faces, indices):
+        self.rng = rng
+        self.box = box
+        self.sides = sides
+        self.faces = faces
+        self.point = corner_point(sides, faces, box)
+        self.low_index = min(indices)
+        self.high_index = max(indices)
+        self.records = []
+
+    def charge(self):
+        return self.rng.choice((-1, 1)) * self.rng.randint(1536, 2047) if self.rng.randrange(8) else -2048
+
+    def inside_coordinate(self, axis, spread):
+        lo, hi = self.box
+        value = self.point[axis] + self.rng.randint(-spread, spread)
+        return min(max(value, lo[axis]), hi[axis] - 1)
+
+    def crossing(self, axes, margin, index, spread=None, deep=None):
+        """Atom outside on the given axes with d_t - d_s = margin, or None.
+
+        The axis named by deep, if any, takes an outside distance of 2^17 or
+        more.
+        """
+        lo, hi = self.box
+        order = list(axes)
+        self.rng.shuffle(order)
+        bounds = []
+        for axis in order:
+            room = lo[axis] if self.sides[axis] == 0 else COORD_MASK - hi[axis] + 1
+            bounds.append((FACE_REACH if axis == deep else 1, min(FACE_REACH - self.faces[axis], room)))
+        total = sum(self.faces[axis] for axis in axes) - margin
+        outside = split_outside(self.rng, total, bounds)
+        if outside is None:
+            return None
+        if spread is None:
+            spread = self.rng.choice((0, 3000, 30000, 90000))
+        position = [self.inside_coordinate(axis, spread) for axis in range(3)]
+        for axis, distance in zip(order, outside):
+            position[axis] = lo[axis] - distance if self.sides[axis] == 0 else hi[axis] - 1 + distance
+        atom = Atom(*position, self.charge(), self.rng.randint(1, 63), index)
+        if any(abs(p - u) > DIFF_LIMIT for p, u in zip(position, self.point)):
+            raise AssertionError("crossing atom out of range")
+        return atom
+
+    def margin_range(self, axes):
+        total = sum(self.faces[axis] for axis in axes)
+        return total - sum(FACE_REACH - self.faces[axis] for axis in axes), total - len(axes)
+
+    def add(self, atom):
+        if atom is not None:
+            self.records.append(atom)
+        return atom is not None
+
+    def kept_index(self):
+        return self.high_index + 1 + self.rng.randrange(8)
+
+    def dropped_index(self):
+        return self.low_index - 1 - self.rng.randrange(8)
+
+    def ties(self):
+        """Ties both ways, one step either side, and a spread of margins."""
+        for axes in SUBSETS:
+            self.add(self.crossing(axes, 0, self.kept_index()))
+            self.add(self.crossing(axes, 0, self.dropped_index()))
+            self.add(self.crossing(axes, 1, self.dropped_index()))
+            self.add(self.crossing(axes, -1, self.kept_index()))
+            bit = self.rng.randrange(18)
+            magnitude = self.rng.randrange(1 << bit, 2 << bit)
+            self.add(self.crossing(axes, self.rng.choice((-1, 1)) * magnitude,
+                                   self.rng.choice((self.kept_index(), self.dropped_index()))))
+
+    def index_probes(self, indices):
+        """Ties whose index is one above or equal to that of one stored atom."""
+        for index in indices:
+            for offset in (1, 0):
+                for axes in self.rng.sample(SUBSETS, len(SUBSETS)):
+                    if self.add(self.crossing(axes, 0, index + offset)):
+                        break
+                else:
+                    raise RuntimeError("no tie for an index probe")
+
+    def deep_outside(self):
+        """Dropped pairs whose outside distance on a face behind the point has bit 17 set."""
+        for axis in range(3):
+            if self.faces[axis] > 0:
+                continue
+            for axes in SUBSETS:
+                if axis in axes and len(axes) > 1:
+                    margin = -self.rng.randint(1, FACE_REACH - 1)
+                    for _ in range(4):
+                        if self.add(self.crossing(axes, margin, self.kept_index(), deep=axis)):
+                            break
+                        margin //= 2
+
+    def exact_margin(self, margin):
+        """A pair kept by a margin of one bit, which the index drops once the bit is lost."""
+        for axes in self.rng.sample(SUBSETS, len(SUBSETS)):
+            if self.add(self.crossing(axes, margin, self.dropped_index())):
+                return True
+        return False
+
+    def sweep(self, settings, kind, segment, clipped=False):
+        """Atom inside the box at a distance that falls in the given segment."""
+        lo, hi = self.box
+        inward = [1 if side == 0 else -1 for side in self.sides]
+        shift = settings.near_shift if kind == "near" else settings.narrow_shift
+        size = 4096 if kind == "near" else 8192
+        for _ in range(10000):
+            if clipped:
+                target = POSITION_LIMIT + 1 + self.rng.randrange(1 << 14)
+            else:
+                target = segment * size + self.rng.randrange(size * 5 // 8, size)
+            if kind == "near":
+                length = (target << shift) ** 0.5
+            else:
+                length = 64 * ((target << shift) ** 0.5)
+            weights = [self.rng.random() for _ in range(3)]
+            norm = sum(w * w for w in weights) ** 0.5
+            base = [min(max(p, lo[axis]), hi[axis] - 1) for axis, p in enumerate(self.point)]
+            position = [b + int(round(inward[axis] * length * weights[axis] / norm)) for axis, b in enumerate(base)]
+            d = [p - u for p, u in zip(position, self.point)]
+            if any(abs(v) > DIFF_LIMIT for v in d):
+                continue
+            if not all(lo[axis] <= position[axis] < hi[axis] for axis in range(3)):
+                continue
+            atom = Atom(*position, self.charge(), self.rng.randint(1, 63), self.kept_index())
+            t = Atom(*self.point, 1, 1, self.low_index)
+            if pair_test(atom, t, settings.cutoff_sq, settings.near_sq, lo, hi) != kind:
+                continue
+            if kind == "near":
+                scaled = near_distance_sq(*d) >> shift
+                found = min(scaled, POSITION_LIMIT) >> 12
+            else:
+                scaled = narrow_distance_sq(*d) >> shift
+                found = min(scaled, POSITION_LIMIT) >> 13
+            if found == segment and (scaled > POSITION_LIMIT) == clipped:
+                self.records.append(atom)
+                return
+        raise RuntimeError(f"no {kind} atom found for segment {segment}")
+
+
+def faces_block(rng, point, indices):
+    return [Atom(*point, rng.choice((-1, 1)) * rng.randint(1536, 2047), rng.randint(1, 63), index)
+            for index in indices]
+
+
+def make_faces(directory, seed=8):
+    rng = random.Random(seed)
+    boxes = faces_boxes(rng)
+    near, narrow = random_tables(rng)
+    tables = [(near, narrow), inverted_tables(near, narrow)]
+    runs = [Settings(0x3FFFF, FACES_NEAR_SQ, *FACES_SHIFTS, *boxes[number], *tables[number],
+                     FACES_FIRST[number], FACES_RUN_PASSES) for number in range(2)]
+
+    source = Source(seed, runs[0])
+    stored = [source.home() for _ in range(MEMORY_ATOMS)]
+    streams = [[], []]
+    orders = []
+    for number, (sides, roles) in enumerate(FACES_PASSES):
+        run = number // FACES_RUN_PASSES
+        settings = runs[run]
+        if number % FACES_RUN_PASSES == 0:
+            role_table = role_faces(rng)
+        values = [rng.randrange(88000, 98000) if role == "M" else role_table[axis, sides[axis]][role]
+                  for axis, role in enumerate(roles)]
+        # Stored indices are a multiple of 32 plus a shuffled 0 to 31. The
+        # second run inverts the low five bits of each slot's index, and each
+        # slot gets index probes in one pass of each run.
+        share = number % FACES_RUN_PASSES
+        if run == 0:
+            order = list(range(BLOCK_ATOMS))
+            rng.shuffle(order)
+            orders.append(order)
+        else:
+            order = [value ^ (BLOCK_ATOMS - 1) for value in orders[share]]
+        first_index = BLOCK_ATOMS * rng.randrange(8, 0x3FFF0 // BLOCK_ATOMS)
+        indices = [first_index + value for value in order]
+        block = settings.first_block + number % FACES_RUN_PASSES
+        point = corner_point(sides, values, boxes[run])
+        stored[BLOCK_ATOMS * block:BLOCK_ATOMS * (block + 1)] = faces_block(rng, point, indices)
+
+        work = FacesPass(rng, boxes[run], sides, values, indices)
+        if number % FACES_RUN_PASSES == 0:
+            margin_bits = list(range(18, -1, -1))
+        wanted = margin_bits if "M" in roles else [bit for bit in margin_bits if bit < 17][:5]
+        margin_bits = [bit for bit in margin_bits if bit not in wanted or not work.exact_margin(1 << bit)]
+        if "M" in roles:
+            if margin_bits:
+                raise RuntimeError(f"no margins of 2^{margin_bits}")
+            for _ in range(12):
+                axes = rng.choice(SUBSETS)
+                least, most = work.margin_range(axes)
+                work.add(work.crossing(axes, rng.randint(max(least, 1), most), work.kept_index()))
+        else:
+            work.ties()
+            work.index_probes([indices[j] for j in range(share, BLOCK_ATOMS, 4)])
+            work.deep_outside()
+        for segment in range(16):
+            for count in range(FACES_NEAR_EACH):
+                if (segment * FACES_NEAR_EACH + count) % FACES_RUN_PASSES == share:
+                    work.sweep(settings, "near", segment)
+        for segment in range(8):
+            for count in range(FACES_FAR_EACH):
+                if (segment * FACES_FAR_EACH + count) % FACES_RUN_PASSES == share:
+                    work.sweep(settings, "far", segment)
+        if share == 1:
+            work.sweep(settings, "near", 15, clipped=True)
+            work.sweep(settings, "far", 7, clipped=True)
+        rng.shuffle(work.records)
+        streams[run].append(finish_pass(work.records))
+
+    write_stored(directory, stored)
+    result = write_run(directory, "", runs[0], runs[0].register_writes(), stored, streams[0])
+    result2 = write_run(directory, "2", runs[1], runs[1].register_writes(), stored, streams[1], result.sums)
+    figures = {}
+    for suffix, settings, passes, run_result in (("", runs[0], streams[0], result),
+                                                 ("2", runs[1], streams[1], result2)):
+        figures["records" + suffix] = sum(len(stream) for stream in passes)
+        figures["kept" + suffix] = run_result.kept
+        figures["near" + suffix] = run_result.near
+        figures.update({key + suffix: value for key, value in faces_figures(settings, stored, passes).items()})
+        figures.update({key + suffix: value
+                        for key, value in segment_counts(settings, stored, passes, run_result).items()})
+    return figures
+
+
+def faces_figures(settings, stored, passes):
+    """Pairs across a face by the sign of d_t - d_s, ties split by the index."""
+    figures = {"ties_kept": 0, "ties_dropped": 0, "kept_by_margin": 0, "dropped_by_margin": 0}
+    for pass_number, stream in enumerate(passes):
+        targets = block_atoms(stored, (settings.first_block + pass_number) % 32)
+        for s in stream:
+            if inside(s, settings):
+                continue
+            for t in targets:
+                d = [a - b for a, b in zip(s.position, t.position)]
+                if max(abs(v) for v in d) > DIFF_LIMIT or coarse_distance_sq(d) >= settings.cutoff_sq:
+                    continue
+                kept = manhattan_keeps(s, t, settings.box_lo, settings.box_hi)
+                if face_tie(s, t, settings):
+                    figures["ties_kept" if kept else "ties_dropped"] += 1
+                else:
+                    figures["kept_by_margin" if kept else "dropped_by_margin"] += 1
+    return figures
+
+
+def segment_counts(settings, stored, passes, result):
+    """Fewest near pairs in a near segment and far pairs in a narrow segment of one tile."""
+    records = [record for stream in passes for record in stream]
+    near = [0] * 16
+    far = [[0] * 8 for _ in range(TILES)]
+    for pair in result.pairs:
+        d = [a - b for a, b in zip(records[pair.position].position, stored[pair.stored].position)]
+        if pair.kind == "near":
+            near[scaled_position(near_distance_sq(*d), settings.near_shift) >> 12] += 1
+        else:
+            far[pair.tile][scaled_position(narrow_distance_sq(*d), settings.narrow_shift) >> 13] += 1
+    return {"fewest_near_in_segment": min(near), "fewest_far_in_tile_segment": min(min(row) for row in far)}
+
+
+# ============================================================================
 # Driver
 # ============================================================================
 CASES = {
@@ -732,6 +1088,7 @@ CASES = {
     "sweeps":       make_sweeps,
     "edges":        make_edges,
     "tables":       make_tables,
+    "faces":        make_faces,
 }
 
 
