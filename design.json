@@ -79,7 +79,8 @@
       "+test=sorted",
       "+test=back_to_back +seed=6",
       "+test=sweeps +seed=7",
-      "+test=edges"
+      "+test=edges",
+      "+test=faces"
     ]
   },
   "spec": "doc/spec.rst",

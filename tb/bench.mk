@@ -27,7 +27,7 @@ BENCH_DATA   := $(sort $(wildcard tests/cases/*/*.hex))
 # The clk period is added last to every run, as the sign-off runs do.
 BENCH_PERIOD := +period_ns=0.909
 BENCH_RUNS   := workload backpressure registers reset_clk reset_cfg cluster sorted \
-                back_to_back sweeps edges
+                back_to_back sweeps edges faces
 
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_backpressure := +test=backpressure +seed=2
@@ -39,6 +39,7 @@ BENCH_ARGS_sorted       := +test=sorted
 BENCH_ARGS_back_to_back := +test=back_to_back +seed=6
 BENCH_ARGS_sweeps       := +test=sweeps +seed=7
 BENCH_ARGS_edges        := +test=edges
+BENCH_ARGS_faces        := +test=faces
 
 # A run passes when its last line before the simulator's own report is
 # BENCH PASS, with no failure, error or assertion anywhere in the log.

@@ -38,11 +38,11 @@ module oolong_pie_tb;
 
   function automatic string default_case(input string test);
     case (test)
-      "registers":   return "tables";
-      "reset_clk":   return "cluster";
-      "backpressure",
-      "reset_cfg":   return "workload";
-      default:       return test;
+      "registers":    return "tables";
+      "reset_clk":    return "cluster";
+      "reset_cfg":    return "faces";
+      "backpressure": return "workload";
+      default:        return test;
     endcase
   endfunction
 
@@ -1136,6 +1136,19 @@ module oolong_pie_tb;
     unload_and_check(2);
   endtask
 
+  // The second run adds to the sums of the first, so one unload checks both
+  task automatic test_faces();
+    read_case(1);
+    read_case(2);
+    prepare(1);
+    start_run(1);
+    finish_run(1);
+    apply_regs(2);
+    start_run(2);
+    finish_run(2);
+    unload_and_check(2);
+  endtask
+
   // --------------------------------------------------------------------------
   // registers: writes and commands held behind runs
   // --------------------------------------------------------------------------
@@ -1468,6 +1481,7 @@ module oolong_pie_tb;
       "backpressure": test_backpressure();
       "back_to_back": test_back_to_back();
       "sweeps":       test_sweeps();
+      "faces":        test_faces();
       "registers":    test_registers();
       "reset_clk":    test_reset_clk();
       "reset_cfg":    test_reset_cfg();
