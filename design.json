@@ -86,7 +86,8 @@
   "spec": "doc/spec.rst",
   "model": "model/pie_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "pie_tile"
   ],
   "platform": "asap7",
   "flow": {
