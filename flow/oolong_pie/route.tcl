@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_asap7_wires
+set_dont_use $dont_use
 
 # The guides of the global route are made again from the same database
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,11 +21,12 @@ lassign [split $signal_layers -] bottom top
 set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 detailed_route {*}$route_args -output_drc $build/route_drc.rpt -verbose 1
 
-# Hold mended on the extracted wires, where the estimates of the global
-# route left a few ends a few ps short
+# Timing mended on the extracted wires, where the estimates of the global
+# route left a few ends a few ps short. Row fill comes later and moves
+# nothing, so a few ps in hand cover it.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 unset_dont_use $hold_cells
-repair_routed_timing -hold_margin $routed_hold -route_args $route_args
+repair_routed_timing -setup_margin $routed_setup -hold_margin $routed_hold -route_args $route_args
 set_dont_use $hold_cells
 global_connect
 save_stage $build route

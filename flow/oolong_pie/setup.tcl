@@ -117,8 +117,9 @@ set clock_skew      40.0
 set hold_margin     10.0
 
 # Hold repair takes the HB delay cells, which the ban on *xp* sizes keeps
-# from every other step. After the route it aims a few ps over zero.
+# from every other step. After the route, repair aims a few ps over zero.
 set hold_cells      {HB*xp67_ASAP7_75t_L}
+set routed_setup    5.0
 set routed_hold     3.0
 
 # ----------------------------------------------------------------------------
