@@ -275,7 +275,8 @@ pass, the four sums of that bank leave on the partial port, slot 0 first,
 and the bank is cleared.
 
 The partial port starts each reset with 4 credits. Each word sent spends
-one, and each cycle of ``partial_credit`` returns one.
+one, and each cycle of ``partial_credit`` returns one, which the tile may
+spend in the next cycle.
 
 5.2 Crossbar
 ------------
@@ -382,9 +383,10 @@ the filter, 4 on the forward path, the latency of the full-precision
 pipeline, one in the out-leg register, 4 on the return path and about 2 in
 the accumulation. With a pipeline of about 15 stages this is about 30
 cycles, and the atoms waiting in the near queue behind a busy out leg add a
-few more. A window of 40 atoms covers it with margin. The pair queues hold
-at least 8 pairs, so that the filter can take an atom with four pairs while
-the previous atom's pairs are still queued.
+few more. A window of 40 atoms covers it with margin. The filter reserves
+four entries in each pair queue for every atom in its stages, so queues of
+16 entries held the reference workload to 0.71 atoms per cycle. The pair
+queues therefore hold 32 entries each.
 
 7.3 Flow control
 ----------------
@@ -426,3 +428,39 @@ top 2.5% from the bumps to the tile pins and SRAMs. Each SRAM is taken at
 and M9 straps over each group. The chip feeds each rail from bumps on M9 at
 a 50 um pitch, and the drop analysis takes each bump as points along the
 straps under a 16 um pad.
+
+10 Floorplan
+============
+
+10.1 Tile
+---------
+
+The first synthesis sets the tile outline. The tile holds 61,941 cells, of
+which 18,508 are flops and 249 clock gates (synthesis of the tile at the
+kernel-scale change, runs/README.rst). The planned 26,000 cells did not
+allow for the window's 40 x 96 bits of partial forces, the two banks of
+sums, or the 32-entry pair queues, which the filter needs to reach 0.95
+atoms per cycle. ``NARROW_PIPELINES`` is 1, the setting nearest the plan:
+with 2 the tile has 74,493 cells.
+
+The cell area, with every flop counted at the size of its scan twin, is
+11,997 um2. At 58% utilization and a height of 1.5 times the width, the
+core is 117.504 by 176.040 um and the outline 119.664 by 179.280 um. The
+475 signal pins lie on the south edge in one order, alternating between M3
+and M5. The grid uses M1 and M2 rails and M5 straps, which are also the
+tile's power pins. The tile routes on M1 to M5.
+
+10.2 Top
+--------
+
+The top places four tiles in a north row at R0 and four in a south row at
+MX, so that every pin edge faces the spine. The channels between tiles are
+10 um. The spine is about 101.5 um tall: an 8.6 um band, the 84 um SRAMs
+and an 8.9 um band. The four stored-atom SRAMs stand at the west end near
+the atom input and the feeder, and the four force-sum SRAMs at the east end
+near the reduction. Each group is two facing pairs that share a 12 um pin
+channel. The crossbar and the reduction are placed in the middle of the
+spine. The die is about 517 by 469 um, so an outer crossbar leg runs about
+250 um and the clock trunk about 300 um from the corner to the spine
+center. Top signals route on M2 to M7, and over the tiles on M6 and M7
+only.
