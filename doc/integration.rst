@@ -14,18 +14,20 @@ tile ``pie_tile`` inside it. The views are built from the repository by
 make and are listed below. None of them is committed, because each is a
 product of the flow.
 
-=========================  ==============================================  ========================
-View                       File                                            Target
-=========================  ==============================================  ========================
-Top layout                 ``build/oolong_pie/oolong_pie.gds``              ``make gds-top``
-Tile layout                ``build/pie_tile/views/pie_tile.gds``           ``make views-tile``
-Tile abstract              ``build/pie_tile/views/pie_tile.lef``           ``make views-tile``
-Tile timing, SS, TT, FF    ``build/pie_tile/views/pie_tile_*.lib``         ``make views-tile``
-Netlists                   ``build/<level>/final.v``                       ``make route-<level>``
-Parasitics                 ``build/<level>/final.spef``                    ``make route-<level>``
-Constraints                ``constraints/<level>.func.sdc``, ``.shift.sdc``  committed
-Tile pin order             ``pin_groups`` in ``flow/pie_tile/floorplan.tcl``  committed
-=========================  ==============================================  ========================
+=======================  =======================================  ======================
+View                     File                                     Target
+=======================  =======================================  ======================
+Top layout               ``build/oolong_pie/oolong_pie.gds``      ``make gds-top``
+Tile layout              ``build/pie_tile/views/pie_tile.gds``    ``make views-tile``
+Tile abstract            ``build/pie_tile/views/pie_tile.lef``    ``make views-tile``
+Tile timing, SS, TT, FF  ``build/pie_tile/views/pie_tile_*.lib``  ``make views-tile``
+Netlists                 ``build/<level>/final.v``                ``make route-<level>``
+Parasitics               ``build/<level>/final.spef``             ``make route-<level>``
+Constraints              ``constraints/<level>.<mode>.sdc``       committed
+Tile pin order           ``flow/pie_tile/floorplan.tcl``          committed
+=======================  =======================================  ======================
+
+The tile pin order is the list ``pin_groups`` in the tile floorplan script.
 
 2 Clocks and Port Timing
 ========================
