@@ -5,7 +5,8 @@
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth-tile floorplan-tile place-tile ci-flow-tile test-flow-checks eqcheck-tile tool-versions FORCE
+.PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile gds-tile views-tile signoff-tile \
+        ci-flow-tile test-flow-checks eqcheck-tile tool-versions FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -62,6 +63,71 @@ $(TILE_BUILD)/place.stamp: $(TILE_BUILD)/floorplan.odb flow/pie_tile/place.tcl \
 $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp
 	$(TILE_ENV) $(call LAYOUT,$(TILE_BUILD)/place) flow/pie_tile/place.tcl \
 	  > /dev/null || { tail -20 $(TILE_BUILD)/place.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Tile clock tree, routing and fill
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own, with a
+# DEF beside it; final also writes the extracted parasitics.
+cts-tile: $(TILE_BUILD)/cts.odb
+groute-tile: $(TILE_BUILD)/groute.odb
+route-tile: $(TILE_BUILD)/final.odb
+
+define tile_stage
+$(TILE_BUILD)/$(1).stamp: $(2) flow/pie_tile/$(1).tcl $(TILE_SETUP) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(LAYOUT))
+
+$(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).stamp
+	$(TILE_ENV) $$(call LAYOUT,$(TILE_BUILD)/$(1)) flow/pie_tile/$(1).tcl \
+	  > /dev/null || { tail -20 $(TILE_BUILD)/$(1).log; exit 1; }
+endef
+
+$(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb flow/lib/scan_stitch.tcl))
+$(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb))
+$(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb))
+$(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb))
+
+$(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# Tile views for the top
+# ----------------------------------------------------------------------------
+# The GDS, the abstract and one timing view for each corner, each view
+# written in a session of its own.
+TILE_VIEWS      := $(TILE_BUILD)/views
+TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(addprefix $(TILE_VIEWS)/$(TILE)_,ss.lib tt.lib ff.lib)
+STREAM_TILE     := $(call STREAM,L SL R) --top $(TILE)
+
+gds-tile: $(TILE_VIEWS)/$(TILE).gds
+views-tile: $(TILE_VIEW_FILES) $(TILE_VIEWS)/$(TILE).gds
+
+$(TILE_BUILD)/gds.stamp: $(TILE_BUILD)/final.def tools/def2gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(STREAM_TILE))
+
+$(TILE_VIEWS)/$(TILE).gds: $(TILE_BUILD)/gds.stamp
+	@mkdir -p $(@D)
+	$(STREAM_TILE) $(TILE_BUILD)/final.def $@ > $(TILE_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/gds.log; exit 1; }
+	@tail -1 $(TILE_BUILD)/gds.log
+
+$(TILE_BUILD)/views.stamp: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/pie_tile/views.tcl \
+                           constraints/pie_tile.views.sdc $(TILE_SETUP) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT))
+
+$(TILE_VIEW_FILES) &: $(TILE_BUILD)/views.stamp
+	@mkdir -p $(TILE_VIEWS)
+	for corner in SS TT FF; do \
+	  FLOW_CORNER=$$corner $(TILE_ENV) $(call LAYOUT,$(TILE_VIEWS)/$$corner) flow/pie_tile/views.tcl \
+	    > /dev/null || { tail -20 $(TILE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Tile sign-off
+# ----------------------------------------------------------------------------
+# Runs whole each time, on the final layout and its GDS; the report lands in
+# build/signoff/pie_tile.
+signoff-tile: $(TILE_BUILD)/final.odb $(TILE_VIEWS)/$(TILE).gds
+	$(SIGNOFF_RUN) signoff/$(TILE).toml -j 4
 
 # Synthesis through placement, then each mode's constraints on the placed tile
 ci-flow-tile: $(TILE_BUILD)/place.odb

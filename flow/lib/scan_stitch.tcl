@@ -92,3 +92,167 @@ proc scan_drive_port {block name net} {
   }
   odb::dbNet_destroy $old
 }
+
+# Chains stitched again once the clock tree stands, so that neighbours in a
+# chain share a leaf of the tree and their shift paths need no hold cells.
+# Leaves are taken west to east by their centre and cut into chains of
+# equal counts; within a chain the leaves climb its west half and come back
+# down its east half. Each chain keeps its port nets and the cells between
+# them and the pins. Returns the number of links between two leaves.
+proc scan_restitch {chains in_bus out_bus} {
+  set block [ord::get_db_block]
+
+  # Ends of each chain
+  set heads {}
+  set tails {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend heads [scan_chain_head $block "$in_bus\[$chain\]"]
+    lappend tails [scan_chain_tail $block "$out_bus\[$chain\]"]
+  }
+
+  # Flops by leaf
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+  }
+  set groups {}
+  dict for {leaf flops} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+      set x [expr {$x + [lindex $flop 1]}]
+      set y [expr {$y + [lindex $flop 2]}]
+    }
+    set count [llength $flops]
+    lappend groups [list $leaf [expr {$x / $count}] [expr {$y / $count}] \
+      [lsort -integer -index 2 $flops]]
+  }
+  set flops {}
+  foreach group [lsort -real -index 1 $groups] {
+    lassign $group leaf x y members
+    foreach flop $members {
+      lappend flops [list {*}$flop $leaf $x $y]
+    }
+  }
+  set count [llength $flops]
+
+  # Old links
+  foreach flop $flops {
+    [[lindex $flop 0] findITerm SI] disconnect
+  }
+  foreach tail $tails {
+    $tail disconnect
+  }
+
+  set crossings 0
+  set first 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$count / $chains + ($chain < $count % $chains)}]
+    set band   [lrange $flops $first [expr {$first + $length - 1}]]
+    incr first $length
+
+    # Parts of leaves in this band, west half up and east half down
+    set parts {}
+    foreach flop $band {
+      lassign $flop inst x y leaf leaf_x leaf_y
+      dict lappend parts $leaf $flop
+    }
+    set parts [lsort -real -index 1 [lmap {leaf members} $parts {
+      list $leaf [lindex $members 0 4] [lindex $members 0 5] $members
+    }]]
+    set west {}
+    set east {}
+    set seen 0
+    foreach part $parts {
+      if {$seen < $length / 2} { lappend west $part } else { lappend east $part }
+      incr seen [llength [lindex $part 3]]
+    }
+    set order {}
+    foreach part [lsort -real -increasing -index 2 $west] {
+      lappend order {*}[lsort -integer -increasing -index 2 [lindex $part 3]]
+    }
+    foreach part [lsort -real -decreasing -index 2 $east] {
+      lappend order {*}[lsort -integer -decreasing -index 2 [lindex $part 3]]
+    }
+
+    set previous [lindex $heads $chain]
+    set previous_leaf ""
+    foreach flop $order {
+      lassign $flop inst x y leaf
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $previous
+      }
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr crossings }
+      set previous_leaf $leaf
+    }
+    [lindex $tails $chain] connect $previous
+  }
+
+  scan_remove_unread $block
+  return $crossings
+}
+
+# The net that feeds the first flop of a chain, behind the port's buffers
+proc scan_chain_head {block name} {
+  set net [[$block findBTerm $name] getNet]
+  while {1} {
+    set next ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      if {[[$term getMTerm] getName] eq "SI"} { return $net }
+      set next [[$term getInst] getFirstOutput]
+    }
+    if {$next eq "" || $next eq "NULL" || [$next getNet] eq "NULL"} {
+      error "scan_restitch: $name reaches no scan flop"
+    }
+    set net [$next getNet]
+  }
+}
+
+# The pin on the last flop's output net that leads to a chain's port
+proc scan_chain_tail {block name} {
+  set port [$block findBTerm $name]
+  set term $port
+  set net  [$port getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "scan_restitch: $name has no driver" }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { return $term }
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} { lappend inputs $pin }
+    }
+    if {[llength $inputs] != 1} { error "scan_restitch: $name is driven by [$inst getName]" }
+    set term [lindex $inputs 0]
+    set net  [$term getNet]
+  }
+}
+
+# Buffers and inverters that fed old links and now drive nothing
+proc scan_remove_unread {block} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL"} continue
+      set net [$output getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}

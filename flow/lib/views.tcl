@@ -2,8 +2,10 @@
 # views.tcl : ASAP7 views and wire values for each layout stage
 # ============================================================================
 
-# LEF and SS Liberty for each {flavour {kinds}}, flavours L, SL or R
-proc read_asap7_views {libraries} {
+# LEF and Liberty for each {flavour {kinds}}, flavours L, SL or R, at each
+# of the corners SS, TT and FF named. Several corners become timing corners
+# of the same names in lower case.
+proc read_asap7_views {libraries {corners SS}} {
   set platform $::env(PLATFORM_DIR)
   set names    {L LVT SL SLVT R RVT}
   set dates    {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
@@ -13,11 +15,20 @@ proc read_asap7_views {libraries} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
 
-  foreach {flavour kinds} [concat {*}$libraries] {
-    set vt [dict get $names $flavour]
-    foreach kind $kinds {
-      set stem $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_SS_nldm_[dict get $dates $kind]
-      read_liberty [lindex [glob $stem.lib*] 0]
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+  }
+  foreach corner $corners {
+    set scene {}
+    if {[llength $corners] > 1} {
+      set scene [list -corner [string tolower $corner]]
+    }
+    foreach {flavour kinds} [concat {*}$libraries] {
+      set vt [dict get $names $flavour]
+      foreach kind $kinds {
+        set stem $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_[dict get $dates $kind]
+        read_liberty {*}$scene [lindex [glob $stem.lib*] 0]
+      }
     }
   }
 }

@@ -50,3 +50,27 @@ set strap_offset  1.35
 # ----------------------------------------------------------------------------
 set place_density 0.65
 set scan_chains   8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# From the tree on, SS times setup and FF hold. The wrapper's RVT clock gate
+# needs 57 ps of enable setup at SS and the SLVT one 34, so the tree is built
+# on the latter.
+set corners        {SS FF}
+set clock_gate     ICGx1_ASAP7_75t_SL
+set clock_root     BUFx12f_ASAP7_75t_SL
+set clock_buffers  {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_skew     30.0
+set hold_margin    6.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# M6 and up belong to the top, which crosses the tile there
+set signal_layers  M2-M5
+set clock_layers   M4-M5
+set route_passes   3
+
+# Fill takes the threshold of the cells beside it
+set fill_cells     {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
