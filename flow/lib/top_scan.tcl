@@ -136,6 +136,7 @@ proc top_scan_restitch {clock in_ports out_ports} {
   set block [ord::get_db_block]
   set heads [lmap port $in_ports { top_chain_head $block $port }]
   set tails [lmap port $out_ports { top_chain_tail $block $port }]
+  set sources [top_input_sources $block]
 
   set leaves {}
   foreach flop [top_scan_flops $clock] {
@@ -203,7 +204,73 @@ proc top_scan_restitch {clock in_ports out_ports} {
     [lindex $tails $chain] connect $previous
   }
   top_remove_unread $block
+
+  # Only shift paths and the pins between a chain's last flop and its port
+  # may have moved
+  set ends {}
+  foreach tail $tails {
+    if {[string match *dbITerm $tail]} { lappend ends {*}[top_pins_to_port $tail] }
+  }
+  dict for {pin source} [top_input_sources $block] {
+    if {$pin in $ends} continue
+    if {[dict exists $sources $pin] && [dict get $sources $pin] ne $source} {
+      error "top_scan_restitch: $pin came from [dict get $sources $pin], now from $source"
+    }
+  }
   return $links
+}
+
+# The input pins on the way from a pin to the port that it alone leads to
+proc top_pins_to_port {term} {
+  set pins {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    set net [[$term getInst] getFirstOutput]
+    if {$net eq "NULL" || [[$net getNet] getBTerms] ne ""} break
+    set loads [lmap load [[$net getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {[llength $loads] != 1} break
+    set term [lindex $loads 0]
+  }
+  return $pins
+}
+
+# The source of every input pin but the scan inputs, as {inst/pin source}:
+# the first cell behind buffers and inverters, or the port, with the number
+# of inverters on the way
+proc top_input_sources {block} {
+  set sources {}
+  set known {}
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [[$term getMTerm] getName] eq "SI"} continue
+      set net [$term getNet]
+      if {$net eq "NULL"} continue
+      dict set sources "[$inst getName]/[[$term getMTerm] getName]" [top_net_source $net]
+    }
+  }
+  return $sources
+}
+
+proc top_net_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "[lmap port [$net getBTerms] { $port getName }] $inversions"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return "[$inst getName]/[[$driver getMTerm] getName] $inversions"
+    }
+    if {[string match INV* $master]} { incr inversions }
+    set input ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} { set input $pin }
+    }
+    set net [$input getNet]
+  }
+  error "top_net_source: no source within 64 cells"
 }
 
 proc top_mean {items index} {
@@ -226,7 +293,10 @@ proc top_chain_head {block port} {
   error "top_chain_head: $port reaches no scan flop"
 }
 
-# The pin on the last flop's output net that leads to a chain's port
+# The pin that leads a chain to its port: the last one, walking back from the
+# port, whose net drives nothing else. Repair may have put a buffer on the
+# last flop's output that feeds its function too; that buffer stays where
+# it is, and the chain leaves it behind.
 proc top_chain_tail {block port} {
   set term [$block findBTerm $port]
   set net  [$term getNet]
@@ -235,6 +305,8 @@ proc top_chain_tail {block port} {
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} { return $term }
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads > 1} { return $term }
     set inputs [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
     if {[llength $inputs] != 1} break
     set term [lindex $inputs 0]
