@@ -172,3 +172,9 @@ tool-versions:
 # ============================================================================
 include tools/top.mk
 include flow/oolong_pie.mk
+
+# ============================================================================
+# Project checks and continuous integration
+# ============================================================================
+include tests/checks.mk
+include tests/ci.mk
