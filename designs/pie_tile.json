@@ -48,6 +48,7 @@
       "rtl/pie_sum_unit.sv",
       "rtl/pie_sync.sv",
       "rtl/oolong_pie.sv",
+      "tb/models/fakeram_256x128.sv",
       "tb/pie_bench_pkg.sv",
       "tb/pie_bench_hold_check.sv",
       "tb/oolong_pie_tb.sv"
