@@ -96,6 +96,7 @@ close $file
 # Repair on the global routes
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use $hold_cells
@@ -104,7 +105,6 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect
-global_route -start_incremental
 global_route -end_incremental
 
 estimate_parasitics -global_routing
