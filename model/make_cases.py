@@ -12,7 +12,8 @@ from pie_model import (Atom, Settings, run_block, pair_test, pack_atom, write_he
                        register_word, run_write, tile_pair_counts, pairs_by_position,
                        near_distance_sq, narrow_distance_sq, coarse_distance_sq, manhattan_keeps,
                        scaled_position, hex_digits, BLOCK_ATOMS, MEMORY_ATOMS, TILES, COORD_MASK, DIFF_LIMIT,
-                       POSITION_LIMIT, ATOM_BITS, RESULT_BITS, SUM_BITS)
+                       POSITION_LIMIT, ATOM_BITS, RESULT_BITS, SUM_BITS, REG_CUTOFF_SQ, REG_NEAR_SQ,
+                       REG_NEAR_SHIFT, REG_NARROW_SHIFT, REG_BOX_LO, REG_BOX_HI)
 from pie_kernel import reference_settings
 
 HOME_INDICES       = range(0x100, 0x20000)
@@ -905,11 +906,11 @@ class FacesPass:
                 continue
             for axes in SUBSETS:
                 if axis in axes and len(axes) > 1:
-                    margin = -self.rng.randint(1, FACE_REACH - 1)
-                    for _ in range(4):
-                        if self.add(self.crossing(axes, margin, self.kept_index(), deep=axis)):
-                            break
-                        margin //= 2
+                    least, most = self.margin_range(axes)
+                    most = min(most - FACE_REACH, -1)
+                    if max(least, -FACE_REACH) <= most:
+                        margin = self.rng.randint(max(least, -FACE_REACH), most)
+                        self.add(self.crossing(axes, margin, self.kept_index(), deep=axis))
 
     def exact_margin(self, margin):
         """A pair kept by a margin of one bit, which the index drops once the bit is lost."""
@@ -956,6 +957,26 @@ class FacesPass:
                 self.records.append(atom)
                 return
         raise RuntimeError(f"no {kind} atom found for segment {segment}")
+
+
+# Addresses of the radii, scales and box that every tile keeps
+TILE_REGISTERS = (REG_CUTOFF_SQ, REG_NEAR_SQ, REG_NEAR_SHIFT, REG_NARROW_SHIFT) + REG_BOX_LO + REG_BOX_HI
+
+
+def address_probes(rng, point):
+    """Streamed atoms out of range whose bits 43:32 hold each tile register's address.
+
+    The bits 31:0 that a write would take hold a tiny radius, a scale of 21
+    and a box bound far from the box, so a register that takes them changes
+    the pairs that follow.
+    """
+    probes = []
+    for address in TILE_REGISTERS:
+        y = ((point[1] >> 20) ^ 8) << 20 | address << 8 | rng.randrange(256)
+        x = rng.randrange(1 << 6) << 18 | rng.randrange(0x8, 0x80) << 5 | 21
+        probes.append(Atom(x, y, rng.randrange(COORD_MASK + 1), rng.randint(-2048, 2047), rng.randint(1, 63),
+                           rng.randrange(1 << 18)))
+    return probes
 
 
 def faces_block(rng, point, indices):
@@ -1026,6 +1047,8 @@ def make_faces(directory, seed=8):
             work.sweep(settings, "near", 15, clipped=True)
             work.sweep(settings, "far", 7, clipped=True)
         rng.shuffle(work.records)
+        if share == 0:
+            work.records[0:0] = address_probes(rng, point)
         streams[run].append(finish_pass(work.records))
 
     write_stored(directory, stored)
