@@ -404,6 +404,8 @@ module oolong_pie_tb;
   int           last_accept_cycle  = -1;
   int           ready_quiet_until  = -1;
   int           ready_low_cycles   = 0;
+  int           pass_end_cycle     = -1;
+  int           pass_gap_longest   = 0;
   logic [17:0]  east_index_queue [$];
 
   // Step 1 of a pass broadcasts 32 load words, one a cycle, before any
@@ -446,12 +448,17 @@ module oolong_pie_tb;
         if (first_accept_cycle < 0) first_accept_cycle = cycle;
         last_accept_cycle = cycle;
         run_certain     = 1'b1;
+        if (pass_end_cycle >= 0 && cycle - pass_end_cycle > pass_gap_longest)
+          pass_gap_longest = cycle - pass_end_cycle;
+        pass_end_cycle = -1;
         if (atom_last(record)) begin
           lasts_accepted++;
           ready_quiet_until = cycle + STORED_READ_CYCLES;
+          pass_end_cycle    = cycle;
           if (run_boundaries.size() > 0 && lasts_accepted >= run_boundaries[0]) begin
             void'(run_boundaries.pop_front());
-            run_certain = 1'b0;
+            run_certain    = 1'b0;
+            pass_end_cycle = -1;
           end
         end
       end
@@ -803,6 +810,9 @@ module oolong_pie_tb;
   int          run_lasts_base   = 0;
   int          wait_mark        = 0;
   int          stall_marks [$];
+  int          stall_from       = 0;
+  int          stall_pass       = 0;
+  int          stall_taken      = 0;
   bit          background_done  = 1'b1;
   int          background_ack   = 0;
   logic [11:0] background_addr  = '0;
@@ -875,6 +885,7 @@ module oolong_pie_tb;
     first_accept_cycle = -1;
     last_accept_cycle  = -1;
     ready_low_cycles   = 0;
+    pass_gap_longest   = 0;
     queue_stream(set);
     passes_allowed += run_passes(set);
     run_boundaries.push_back(passes_allowed);
@@ -972,12 +983,17 @@ module oolong_pie_tb;
     end
     $display("BENCH INFO %0d atoms in %0d cycles, atom_in_ready low in %0d of them",
              accepted - run_accept_base, window, ready_low_cycles);
+    $display("BENCH INFO longest gap between passes %0d cycles", pass_gap_longest);
     $display("FIGURE %satoms_per_cycle %0.4f", prefix, real'(accepted - run_accept_base) / real'(window));
     if (prefix == "") begin
       $display("FIGURE interactions_per_cycle %0.4f", real'(count_of(set, COUNT_KEPT)) / real'(window));
       $display("FIGURE cycles %0d", window);
     end
   endtask
+
+  function automatic int pass_length(input int set, input int pass);
+    return pass_end(set, pass) - (pass == 0 ? -1 : pass_end(set, pass - 1));
+  endfunction
 
   // Position of the last record of a pass
   function automatic int pass_end(input int set, input int pass);
@@ -1093,6 +1109,13 @@ module oolong_pie_tb;
 
   // force_out_ready is held low from just before the end of each of the
   // first passes, so that the next passes meet a bank still waiting to be sent.
+  // The filter holds a pass only for the bank of its own parity. When a short
+  // pass ends inside a stall, every tile takes atoms of the next pass into the
+  // other bank, so more of them are accepted than the input FIFO and the
+  // words that follow broadcast_stop can hold.
+  localparam int BROADCAST_HELD = 18;
+  localparam int SHORT_PASS     = 30;
+
   task automatic test_back_to_back();
     read_case(1);
     prepare(1);
@@ -1105,8 +1128,16 @@ module oolong_pie_tb;
           wait_mark = stall_marks.pop_front();
           wait (accepted >= wait_mark);
           east_stall = 1'b1;
-          $display("BENCH INFO force_out_ready held at 0 for 250 cycles from atom %0d", accepted - run_accept_base);
+          stall_from = accepted;
+          stall_pass = lasts_accepted - run_lasts_base;
           repeat (250) @(posedge clk);
+          stall_taken = accepted - run_accept_base - pass_end(1, stall_pass) - 1;
+          $display("BENCH INFO force_out_ready held at 0 for 250 cycles from atom %0d, %0d accepted in it",
+                   stall_from - run_accept_base, accepted - stall_from);
+          if (lasts_accepted - run_lasts_base > stall_pass && pass_length(1, stall_pass) <= SHORT_PASS
+              && pass_length(1, stall_pass + 1) > BROADCAST_HELD && stall_taken <= BROADCAST_HELD)
+            fail($sformatf("west: %0d atoms of pass %0d accepted while the sums of pass %0d waited, at most %0d held before the filters",
+                           stall_taken, stall_pass + 1, stall_pass, BROADCAST_HELD));
           east_stall = 1'b0;
         end
       end
