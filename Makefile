@@ -125,9 +125,11 @@ $(TILE_VIEW_FILES) &: $(TILE_BUILD)/views.stamp
 # Tile sign-off
 # ----------------------------------------------------------------------------
 # Runs whole each time, on the final layout and its GDS; the report lands in
-# build/signoff/pie_tile.
+# build/signoff/pie_tile. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-tile: $(TILE_BUILD)/final.odb $(TILE_VIEWS)/$(TILE).gds
-	$(SIGNOFF_RUN) signoff/$(TILE).toml -j 4
+	$(SIGNOFF_RUN) signoff/$(TILE).toml -j 4 $(SIGNOFF_FLAGS)
 
 # Synthesis through placement, then each mode's constraints on the placed tile
 ci-flow-tile: $(TILE_BUILD)/place.odb

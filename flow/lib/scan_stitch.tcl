@@ -105,9 +105,12 @@ proc scan_restitch {chains in_bus out_bus} {
   # Ends of each chain
   set heads {}
   set tails {}
+  set paths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     lappend heads [scan_chain_head $block "$in_bus\[$chain\]"]
-    lappend tails [scan_chain_tail $block "$out_bus\[$chain\]"]
+    set path [scan_chain_tail $block "$out_bus\[$chain\]"]
+    lappend tails [lindex $path end]
+    lappend paths {*}$path
   }
 
   # Flops by leaf
@@ -140,7 +143,8 @@ proc scan_restitch {chains in_bus out_bus} {
   }
   set count [llength $flops]
 
-  # Old links
+  # Old links, and the sources of all other pins, which must stay
+  set kept [scan_pin_sources $block $paths]
   foreach flop $flops {
     [[lindex $flop 0] findITerm SI] disconnect
   }
@@ -197,43 +201,97 @@ proc scan_restitch {chains in_bus out_bus} {
   }
 
   scan_remove_unread $block
+
+  set moved {}
+  dict for {pin source} [scan_pin_sources $block $paths] {
+    if {[dict exists $kept $pin] && [dict get $kept $pin] ne $source} {
+      lappend moved "$pin from [dict get $kept $pin] to $source"
+    }
+  }
+  if {[llength $moved]} {
+    error "scan_restitch: [llength $moved] pins off the chains changed source: [lrange $moved 0 4]"
+  }
   return $crossings
+}
+
+# The source of each input pin but scan inputs and the pins between the
+# chains' ports and their last flops: the cell or port behind any buffers and
+# inverters, and whether the pin sees it inverted
+proc scan_pin_sources {block paths} {
+  set skip {}
+  foreach term $paths {
+    if {[string match *dbBTerm* $term]} continue
+    dict set skip "[[$term getInst] getName]/[[$term getMTerm] getName]" 1
+  }
+  set sources {}
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal]} continue
+      set pin "[$inst getName]/[[$term getMTerm] getName]"
+      if {[dict exists $skip $pin]} continue
+      if {[[$term getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} continue
+      set net    [$term getNet]
+      set invert 0
+      set source NULL
+      while {$net ne "NULL"} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
+          if {[llength [$net getBTerms]]} { set source [[lindex [$net getBTerms] 0] getName] }
+          break
+        }
+        set driver [$output getInst]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+          set source "[$driver getName]/[[$output getMTerm] getName]"
+          break
+        }
+        if {[string match INV* $master]} { set invert [expr {!$invert}] }
+        set net [[$driver findITerm A] getNet]
+      }
+      dict set sources $pin [list $source $invert]
+    }
+  }
+  return $sources
 }
 
 # The net that feeds the first flop of a chain, behind the port's buffers
 proc scan_chain_head {block name} {
   set net [[$block findBTerm $name] getNet]
   while {1} {
-    set next ""
+    set loads {}
     foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      if {[[$term getMTerm] getName] eq "SI"} { return $net }
-      set next [[$term getInst] getFirstOutput]
+      if {![$term isOutputSignal]} { lappend loads $term }
     }
-    if {$next eq "" || $next eq "NULL" || [$next getNet] eq "NULL"} {
-      error "scan_restitch: $name reaches no scan flop"
-    }
-    set net [$next getNet]
+    if {[llength $loads] != 1} { error "scan_restitch: $name fans out to [llength $loads] pins" }
+    set load [lindex $loads 0]
+    if {[[$load getMTerm] getName] eq "SI"} { return $net }
+    set net [[[$load getInst] getFirstOutput] getNet]
   }
 }
 
-# The pin on the last flop's output net that leads to a chain's port
+# The pins from a chain's port back to the one that hangs on the last flop,
+# that one last. Repair may share the buffers behind the last flop between
+# the port and functional loads, so the walk stops at the first net that
+# feeds anything else, and only the pin beyond it moves to the new last flop.
 proc scan_chain_tail {block name} {
   set port [$block findBTerm $name]
-  set term $port
+  set path [list $port]
   set net  [$port getNet]
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { error "scan_restitch: $name has no driver" }
     set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} { return $term }
+    if {[string match SDFH* [[$inst getMaster] getName]]} { return $path }
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads > 1} { return $path }
     set inputs {}
     foreach pin [$inst getITerms] {
       if {[$pin isInputSignal]} { lappend inputs $pin }
     }
     if {[llength $inputs] != 1} { error "scan_restitch: $name is driven by [$inst getName]" }
     set term [lindex $inputs 0]
-    set net  [$term getNet]
+    lappend path $term
+    set net [$term getNet]
   }
 }
 

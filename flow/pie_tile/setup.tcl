@@ -48,21 +48,30 @@ set strap_offset  1.35
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density 0.65
+# At 0.65 a quarter of the die asked global routing for more than detailed
+# routing can fill; 0.60 spreads the cells nearly evenly and cut the first
+# overflow from 12,361 to 8,916 tracks.
+set place_density 0.60
 set scan_chains   8
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # From the tree on, SS times setup and FF hold. The wrapper's RVT clock gate
-# needs 57 ps of enable setup at SS and the SLVT one 34, so the tree is built
-# on the latter.
+# needs 57 ps of enable setup at SS and SLVT gates 34 to 36, so the tree is
+# built on SLVT gates. The x4 size drives its branch with one buffer level
+# fewer, which took 15 ps off the tree's latest register at the tree stage.
 set corners        {SS FF}
-set clock_gate     ICGx1_ASAP7_75t_SL
+set clock_gate     ICGx4_ASAP7_75t_SL
 set clock_root     BUFx12f_ASAP7_75t_SL
 set clock_buffers  {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_skew     30.0
 set hold_margin    6.0
+
+# A gated group's flops lie far apart, and leaves that spanned up to 114 um
+# reached 67 ps of clock slew at TT once routed. Leaves of 45 um at most
+# took the tree's skew at global route from 71 to 59 ps for 286 buffers.
+set leaf_diameter  45
 
 # ----------------------------------------------------------------------------
 # Routing
