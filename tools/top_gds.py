@@ -11,6 +11,7 @@
 # ones allowed is an error.
 
 import argparse
+import os
 import re
 import sys
 
@@ -30,8 +31,10 @@ def main():
     technology = db.Technology()
     technology.load(args.lyt)
     options = technology.load_layout_options
+    # KLayout takes a relative LEF path from the DEF's folder, and a block
+    # whose LEF it misses is mirrored about its origin without a word.
     config = options.lefdef_config
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
     options.lefdef_config = config
