@@ -19,3 +19,13 @@ signoff: views-tile gds-top
 	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j 4 ; \
 	flock $(SIGNOFF_LOCK) signoff run signoff/oolong_pie.toml -j 4 ; \
 	$(MAKE) checks
+
+# Small pictures of the routed levels, committed under doc/
+.PHONY: pictures
+pictures:
+	PICTURE_DEF=build/oolong_pie/final.def PICTURE_FILE=doc/layout.png PICTURE_RESOLUTION=0.5 \
+	  PICTURE_LEFS=build/oolong_pie/views/pie_tile.lef QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > build/picture_top.log 2>&1
+	PICTURE_DEF=build/pie_tile/final.def PICTURE_FILE=doc/layout_tile.png PICTURE_LEFS= PICTURE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl \
+	  > build/picture_tile.log 2>&1
