@@ -85,3 +85,75 @@ test-check-reset-x:
 	@mkdir -p $(CHECK_BUILD)
 	@CHECK_BUILD=$(CHECK_BUILD) RESET_X_FILES="$(RESET_X_FILES)" RESET_X_SIM="$(RESET_X_SIM)" \
 	  $(CHECK_PIN) tests/checks/reset_x_cases.sh
+
+# ----------------------------------------------------------------------------
+# Flat timing, clock tree and SLVT share of both levels
+# ----------------------------------------------------------------------------
+# The routed databases as the flows left them: each check writes both
+# netlists again and extracts the top, whose final stage writes no SPEF,
+# and prints the time stamps of what it read.
+include tools/checks.mk
+
+.PHONY: check-flat-timing test-check-flat-timing check-clock-tree test-check-clock-tree \
+        check-slvt test-check-slvt flat-inputs
+
+FLAT_BUILD   := $(CHECK_BUILD)/flat
+FLAT_TILE    ?= build/pie_tile
+FLAT_TOP     ?= build/oolong_pie
+FLAT_INPUT    = CHECK_THREADS=4 $(CHECK_PIN) $(call CHECK_LAYOUT,4) tests/checks/flat_inputs.tcl
+FLAT_FILES    = CHECK_FLAT=$(FLAT_BUILD) CHECK_TILE_NETLIST=$(FLAT_BUILD)/pie_tile.v \
+                CHECK_TOP_NETLIST=$(FLAT_BUILD)/oolong_pie.v CHECK_TOP_SPEF=$(FLAT_BUILD)/oolong_pie.spef \
+                CHECK_TILE_SPEF=$(FLAT_TILE)/final.spef CHECK_LAYOUT="$(call CHECK_LAYOUT,2)" CHECK_THREADS=2 \
+                CHECK_SLACK_FLOOR=0 CHECK_INSERTION_LIMIT=595 CHECK_SKEW_LIMIT=100
+FLAT_SESSIONS = SS:func FF:func SS:shift FF:shift
+
+flat-inputs:
+	@mkdir -p $(FLAT_BUILD)
+	@ls -l --time-style=+%F\ %T $(FLAT_TILE)/final.odb $(FLAT_TILE)/final.spef $(FLAT_TOP)/final.odb \
+	  | awk '{print "input  " $$6 " " $$7 "  " $$8}'
+	@CHECK_ODB=$(FLAT_TILE)/final.odb CHECK_NETLIST=$(FLAT_BUILD)/pie_tile $(FLAT_INPUT) \
+	  > $(FLAT_BUILD)/inputs_tile.log 2>&1 || { tail -3 $(FLAT_BUILD)/inputs_tile.log; exit 1; }
+	@CHECK_ODB=$(FLAT_TOP)/final.odb CHECK_NETLIST=$(FLAT_BUILD)/oolong_pie CHECK_SPEF=$(FLAT_BUILD)/oolong_pie.spef \
+	  $(FLAT_INPUT) > $(FLAT_BUILD)/inputs_top.log 2>&1 || { tail -3 $(FLAT_BUILD)/inputs_top.log; exit 1; }
+
+# Worst setup and hold slack at SS and FF in both modes, each at least 0
+check-flat-timing: flat-inputs
+	@env $(FLAT_FILES) CHECK_SESSIONS="$(FLAT_SESSIONS)" tests/checks/flat_timing.sh
+
+# Clock insertion from the clk pin to every flop of both levels within
+# 595 ps at SS, and its spread within 100 ps
+check-clock-tree: flat-inputs
+	@env $(FLAT_FILES) CHECK_SESSIONS=SS:func CHECK_CLOCK_REPORT=$(FLAT_BUILD)/clock.rpt \
+	  tests/checks/flat_timing.sh
+
+# SLVT cells among the logic cells of eight tiles and the top
+check-slvt: flat-inputs
+	@python3 tests/checks/slvt_share.py --tile $(FLAT_BUILD)/pie_tile.full.v --top $(FLAT_BUILD)/oolong_pie.full.v
+
+# Planted faults: a missing tile SPEF and a floor over the slack
+test-check-flat-timing: flat-inputs
+	@env $(FLAT_FILES) CHECK_SESSIONS=SS:func CHECK_TILE_SPEF=$(FLAT_BUILD)/missing.spef \
+	  tests/checks/flat_timing.sh > $(FLAT_BUILD)/case_missing_spef.txt 2>&1; \
+	  [ $$? != 0 ] && grep -q "missing.spef" $(FLAT_BUILD)/case_missing_spef.txt \
+	  && echo "missing tile SPEF: caught" || { echo "missing tile SPEF: missed"; exit 1; }
+	@env $(FLAT_FILES) CHECK_SESSIONS=SS:func CHECK_SLACK_FLOOR=50 \
+	  tests/checks/flat_timing.sh > $(FLAT_BUILD)/case_floor.txt 2>&1; \
+	  [ $$? != 0 ] && grep -q "^FAIL  setup.func.SS" $(FLAT_BUILD)/case_floor.txt \
+	  && echo "slack floor of 50 ps: caught" || { echo "slack floor of 50 ps: missed"; exit 1; }
+
+# Planted fault: a skew limit under the measured spread
+test-check-clock-tree: flat-inputs
+	@env $(FLAT_FILES) CHECK_SESSIONS=SS:func CHECK_CLOCK_REPORT=$(FLAT_BUILD)/clock.rpt CHECK_SKEW_LIMIT=20 \
+	  tests/checks/flat_timing.sh > $(FLAT_BUILD)/case_skew.txt 2>&1; \
+	  [ $$? != 0 ] && grep -q "^FAIL  skew.SS" $(FLAT_BUILD)/case_skew.txt \
+	  && echo "skew limit of 20 ps: caught" || { echo "skew limit of 20 ps: missed"; exit 1; }
+
+# Planted faults: a limit under the share, and a netlist line of no cell
+test-check-slvt: flat-inputs
+	@python3 tests/checks/slvt_share.py --tile $(FLAT_BUILD)/pie_tile.full.v --top $(FLAT_BUILD)/oolong_pie.full.v \
+	  --limit 10 > $(FLAT_BUILD)/case_limit.txt 2>&1 \
+	  && { echo "SLVT limit of 10%: missed"; exit 1; } || echo "SLVT limit of 10%: caught"
+	@sed '0,/^ *[A-Z][A-Za-z0-9]*_ASAP7_75t_L /s//  not_a_cell u_planted (.A(x));\n&/' $(FLAT_BUILD)/pie_tile.full.v > $(FLAT_BUILD)/unparsed.v
+	@python3 tests/checks/slvt_share.py --tile $(FLAT_BUILD)/unparsed.v --top $(FLAT_BUILD)/oolong_pie.full.v \
+	  > $(FLAT_BUILD)/case_unparsed.txt 2>&1 \
+	  && { echo "unparsed netlist line: missed"; exit 1; } || echo "unparsed netlist line: caught"
