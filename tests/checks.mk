@@ -14,7 +14,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-checks: check-floorplan check-scan-shift check-reset-x
+checks: check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt
 test-checks: test-check-floorplan test-check-scan-shift test-check-reset-x
 
 # ----------------------------------------------------------------------------

@@ -69,7 +69,7 @@ foreach {check side} {setup max hold min} {
 # ----------------------------------------------------------------------------
 # A driver that neither file annotates is timed with no wire at all. Outputs
 # left open, such as unused adder carries and SRAM read bits, have no net
-# and need none.
+# or a net without a load, and need none.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} $text \
         -> bare bare_pins partial partial_pins]} {
@@ -79,7 +79,12 @@ set missing 0
 set open_outputs 0
 foreach name [concat $bare_pins $partial_pins] {
   set net [get_nets -quiet -of_objects [get_pins $name]]
-  if {$net eq ""} {
+  set loads {}
+  if {$net ne ""} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $loads] == 0} {
     incr open_outputs
   } else {
     incr missing
