@@ -830,6 +830,9 @@ class FacesPass:
     def charge(self):
         return self.rng.choice((-1, 1)) * self.rng.randint(1536, 2047) if self.rng.randrange(8) else -2048
 
+    def type(self):
+        return 1 << self.rng.randrange(6)
+
     def inside_coordinate(self, axis, spread):
         lo, hi = self.box
         value = self.point[axis] + self.rng.randint(-spread, spread)
@@ -857,7 +860,7 @@ class FacesPass:
         position = [self.inside_coordinate(axis, spread) for axis in range(3)]
         for axis, distance in zip(order, outside):
             position[axis] = lo[axis] - distance if self.sides[axis] == 0 else hi[axis] - 1 + distance
-        atom = Atom(*position, self.charge(), self.rng.randint(1, 63), index)
+        atom = Atom(*position, self.charge(), self.type(), index)
         if any(abs(p - u) > DIFF_LIMIT for p, u in zip(position, self.point)):
             raise AssertionError("crossing atom out of range")
         return atom
@@ -943,7 +946,7 @@ class FacesPass:
                 continue
             if not all(lo[axis] <= position[axis] < hi[axis] for axis in range(3)):
                 continue
-            atom = Atom(*position, self.charge(), self.rng.randint(1, 63), self.kept_index())
+            atom = Atom(*position, self.charge(), self.type(), self.kept_index())
             t = Atom(*self.point, 1, 1, self.low_index)
             if pair_test(atom, t, settings.cutoff_sq, settings.near_sq, lo, hi) != kind:
                 continue
@@ -979,9 +982,10 @@ def address_probes(rng, point):
     return probes
 
 
-def faces_block(rng, point, indices):
-    return [Atom(*point, rng.choice((-1, 1)) * rng.randint(1536, 2047), rng.randint(1, 63), index)
-            for index in indices]
+def faces_block(rng, point, indices, number):
+    """Stored atoms whose types of one set bit reach every bit in every slot over the passes."""
+    return [Atom(*point, rng.choice((-1, 1)) * rng.randint(1536, 2047), 1 << ((number + j) % 6), index)
+            for j, index in enumerate(indices)]
 
 
 def make_faces(directory, seed=8):
@@ -1017,7 +1021,7 @@ def make_faces(directory, seed=8):
         indices = [first_index + value for value in order]
         block = settings.first_block + number % FACES_RUN_PASSES
         point = corner_point(sides, values, boxes[run])
-        stored[BLOCK_ATOMS * block:BLOCK_ATOMS * (block + 1)] = faces_block(rng, point, indices)
+        stored[BLOCK_ATOMS * block:BLOCK_ATOMS * (block + 1)] = faces_block(rng, point, indices, number)
 
         work = FacesPass(rng, boxes[run], sides, values, indices)
         if number % FACES_RUN_PASSES == 0:
