@@ -1296,6 +1296,11 @@ module oolong_pie_tb;
       fail("runs 2 to 4 left results outstanding");
     check_read(REG_PASS_DONE, run_passes(2), "PASS_DONE after run 4");
     check_read(REG_STATUS, 32'd0, "STATUS at the end");
+
+    // Only LOAD_RESTART moves the load pointer back
+    check_read(REG_LOAD_PTR, 32'd32, "LOAD_PTR after the runs, clears and unloads");
+    reg_write_word(REG_CONTROL, CMD_LOAD_RESTART);
+    check_read(REG_LOAD_PTR, 32'd0, "LOAD_PTR after LOAD_RESTART");
   endtask
 
   // Last value written to a register by a set, masked as it reads
