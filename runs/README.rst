@@ -1,0 +1,49 @@
+.. ============================================================================
+.. README.rst : table of runs and their records
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Table
+=======
+
+Each run that decided something is listed below, failed ones too. Slack is
+at SS for setup and at FF for hold, in ps. A dash marks a figure that the
+stage does not have. The records named in the last column give the paths,
+the diagnosis and the fix.
+
+==========================  =============  =====  ===  =====  ========  ===  ===========  =================
+Run                         Stage reached  WNS    TNS  Hold   Overflow  DRC  Area (um2)   Record
+==========================  =============  =====  ===  =====  ========  ===  ===========  =================
+tile synth, units complete  synthesis      \-     \-   \-     \-        \-   10,694       tile_size
+tile synth, kernel scale    synthesis      \-     \-   \-     \-        \-   10,648       tile_size
+tile place 1                placement      +2.1   0    ideal  \-        \-   20,812 die   tile_size
+bench throughput 1          RTL            \-     \-   \-     \-        \-   \-           throughput
+top place 1                 placement      +11.3  0    ideal  \-        \-   223,301 die  top_route
+top route 1                 route          +41.0  0    -16.0  0         0    242,377 die  top_hold
+top route 2                 route          +14.5  0    +10.6  0         0    242,377 die  top_hold
+top sign-off 1              sign-off       +43.3  0    -24.8  0         0    242,377 die  signoff
+tile route 1                route          +8.6   0    +7.2   0         0    21,453 die   tile-route-1
+tile sign-off 1             sign-off       +23.6  0    +7.0   0         0    21,453 die   tile-route-1
+tile route 2                route          +9.3   0    +7.6   0         0    21,453 die   tile-route-1
+flat timing 1               both levels    +6.0   0    +7.6   \-        \-   \-           check-flat-timing
+==========================  =============  =====  ===  =====  ========  ===  ===========  =================
+
+2 Records
+=========
+
+The records below describe the runs in the table.
+
+==============================  ===================================================
+Record                          Subject
+==============================  ===================================================
+``tile_size.rst``               first syntheses and the narrow pipeline count
+``throughput.rst``              reference workload throughput
+``tile-route-1.rst``            first routed tile and its sign-off
+``top_clock.rst``               clock trunk and tree of the top
+``top_hold.rst``                fast-corner hold of the top
+``top_route.rst``               global and detailed route of the top
+``signoff.rst``                 whole sign-off runs of both levels
+==============================  ===================================================
