@@ -57,7 +57,9 @@ EQ_LIB        = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 EQ_REFERENCE  = $(GATESYN) ref --threads $(THREADS) --top $(2) --lib $(EQ_LIB) --remove-port $(3) \
                 -o $(1)/eq/ref.v --findings $(1)/eq/ref.found $(4)
 EQ_NETLIST    = python3 tools/drop_ports.py $(1)/synth.v $(1)/eq/net.v $(3)
-EQ_CHECK      = cd $(realpath $(1)) && $(EQCHECK) --config $(CURDIR)/tools/$(2).eqcheck.yaml
+EQ_JOB        = tools/$(1).eqcheck.yaml
+EQ_RESULT    := eq/eqcheck.json
+EQ_CHECK      = cd $(realpath $(1)) && $(EQCHECK) --config $(CURDIR)/$(call EQ_JOB,$(2))
 
 # ----------------------------------------------------------------------------
 # Versions
