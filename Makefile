@@ -6,7 +6,7 @@ include tools/flow.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile gds-tile views-tile signoff-tile \
-        ci-flow-tile test-flow-checks eqcheck-tile tool-versions FORCE
+        ci-flow-tile test-flow-checks equiv-tile tool-versions FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -156,15 +156,15 @@ test-flow-checks: $(TILE_BUILD)/place.odb
 	  && echo "stray macro and open supply pin: caught" || { echo "stray macro or open supply pin: missed"; exit 1; }
 
 # Synthesized netlist against the RTL, with scan_en held low
-eqcheck-tile: $(TILE_BUILD)/eq/eqcheck.json
+equiv-tile: $(TILE_BUILD)/$(EQ_RESULT)
 
-$(TILE_BUILD)/eq/eqcheck.json: $(TILE_BUILD)/synth.v tools/$(TILE).eqcheck.yaml tools/drop_ports.py
+$(TILE_BUILD)/$(EQ_RESULT): $(TILE_BUILD)/synth.v $(call EQ_JOB,$(TILE)) tools/drop_ports.py
 	@mkdir -p $(@D)
 	$(call EQ_REFERENCE,$(TILE_BUILD),$(TILE),scan_out,$(TILE_RTL)) > $(@D)/ref.log 2>&1
 	$(call EQ_NETLIST,$(TILE_BUILD),$(TILE),scan_out)
-	$(call EQ_CHECK,$(TILE_BUILD),$(TILE)) > $(abspath $(@D))/eqcheck.out 2>&1 \
-	  || { tail -5 $(@D)/eqcheck.out; exit 1; }
-	@tail -1 $(@D)/eqcheck.out
+	$(call EQ_CHECK,$(TILE_BUILD),$(TILE)) > $(abspath $(@D))/equiv.out 2>&1 \
+	  || { tail -5 $(@D)/equiv.out; exit 1; }
+	@tail -1 $(@D)/equiv.out
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -51,7 +51,7 @@ function_tile() {
 layout() {
   step flow_tile 40 "make ci-flow-tile THREADS=4"
   step flow_checks 10 "make test-flow-checks THREADS=4"
-  step eqcheck_tile 30 "make eqcheck-tile THREADS=4"
+  step equiv_tile 30 "make equiv-tile THREADS=4"
   signoff_step early_tile 30 signoff/pie_tile.toml "--early build/pie_tile/place.def"
   step flow_top 40 "make ci-flow-top"
   signoff_step early_top 30 signoff/oolong_pie.toml "--early build/oolong_pie/place.def"
