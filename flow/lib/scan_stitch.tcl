@@ -98,7 +98,9 @@ proc scan_drive_port {block name net} {
 # Leaves are taken west to east by their centre and cut into chains of
 # equal counts; within a chain the leaves climb its west half and come back
 # down its east half. Each chain keeps its port nets and the cells between
-# them and the pins. Returns the number of links between two leaves.
+# them and the pins. The proc stops with an error if any pin off the chains
+# sees another source afterwards. Returns the number of links between two
+# leaves.
 proc scan_restitch {chains in_bus out_bus} {
   set block [ord::get_db_block]
 
@@ -162,8 +164,7 @@ proc scan_restitch {chains in_bus out_bus} {
     # Parts of leaves in this band, west half up and east half down
     set parts {}
     foreach flop $band {
-      lassign $flop inst x y leaf leaf_x leaf_y
-      dict lappend parts $leaf $flop
+      dict lappend parts [lindex $flop 3] $flop
     }
     set parts [lsort -real -index 1 [lmap {leaf members} $parts {
       list $leaf [lindex $members 0 4] [lindex $members 0 5] $members

@@ -16,7 +16,7 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
-# Extraction drops the router's patches, so the layout is saved first
+# The layout is saved ahead of extraction, which can drop the router's patches
 save_stage $build final
 
 # ----------------------------------------------------------------------------

@@ -66,6 +66,9 @@ set clock_gate     ICGx4_ASAP7_75t_SL
 set clock_root     BUFx12f_ASAP7_75t_SL
 set clock_buffers  {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_skew     30.0
+
+# Hold inside the tile reads 4 to 6 ps worse in flat timing of both levels
+# than alone, so repair keeps that much in hand.
 set hold_margin    6.0
 
 # A gated group's flops lie far apart, and leaves that spanned up to 114 um
