@@ -51,9 +51,19 @@ module oolong_pie_tb;
   // ==========================================================================
   logic   clk       = 1'b0;
   logic   cfg_clk   = 1'b0;
-  logic   rst_n     = 1'b0;
-  logic   cfg_rst_n = 1'b0;
+  logic   rst_n     = 1'b1;
+  logic   cfg_rst_n = 1'b1;
   int     cycle     = 0;
+
+  // Both resets fall at 0.1 ns, ahead of the first edge of either clock. A
+  // reset that is low from time 0 makes no falling edge, so the reset
+  // synchronizers would keep their start state until the first clk edge, and
+  // the RTL's checks would judge registers that no reset has reached.
+  initial begin : power_on_reset
+    #0.1;
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+  end
 
   // The clk period comes from +period_ns, split into two whole-picosecond halves.
   initial begin : clk_source
