@@ -14,8 +14,8 @@ FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-checks: check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt
-test-checks: test-check-floorplan test-check-scan-shift test-check-reset-x
+checks: check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt check-ir
+test-checks: test-check-floorplan test-check-scan-shift test-check-reset-x test-check-ir
 
 # ----------------------------------------------------------------------------
 # Floorplans and scan chains of both levels
@@ -157,3 +157,20 @@ test-check-slvt: flat-inputs
 	@python3 tests/checks/slvt_share.py --tile $(FLAT_BUILD)/unparsed.v --top $(FLAT_BUILD)/oolong_pie.full.v \
 	  > $(FLAT_BUILD)/case_unparsed.txt 2>&1 \
 	  && { echo "unparsed netlist line: missed"; exit 1; } || echo "unparsed netlist line: caught"
+
+# ----------------------------------------------------------------------------
+# Static IR drop of the top
+# ----------------------------------------------------------------------------
+# The drop analysis of the final top database, fed from the M9 bumps with
+# 8 mW on each SRAM, held to 2.5% of the supply on each rail.
+.PHONY: check-ir test-check-ir
+
+IR_REPORT := build/oolong_pie/ir_final.rpt
+
+check-ir: $(IR_REPORT)
+	@python3 tests/checks/ir_check.py $(IR_REPORT)
+
+# Planted faults: a limit under the drop, a missing rail, half the SRAM
+# power, a rail without bumps and a line that the check cannot read
+test-check-ir: $(IR_REPORT)
+	@tests/checks/ir_cases.sh $(IR_REPORT) $(CHECK_BUILD)/ir_cases
