@@ -9,8 +9,8 @@ Oolong-PIE Design Review
 1 Scope
 =======
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below is a concrete case that broke
+The plan was reviewed before design work from the requirements and the
+plan alone. Each finding below is a concrete case that broke
 the plan as first written. The plan was changed for each, and each has a
 test or a run that covers it. A second reading of the plan gave the cases
 S1 to S3, which were added to the specification and the testbench.
