@@ -45,23 +45,35 @@ test-check-floorplan:
 	  CHECK_OPENROAD="$(CHECK_OPENROAD)" tests/checks/floorplan_cases.sh
 
 # ----------------------------------------------------------------------------
-# Scan shift of the placed tile
+# Scan shift of both routed levels
 # ----------------------------------------------------------------------------
-SHIFT_BUILD := $(CHECK_BUILD)/scan_shift
+# Each level's DEF is cut to its scan and clock paths, and the top is shifted
+# with the tile's cut netlist at each of its eight tiles. A netlist that is
+# not written is missing, so the shift fails.
+SHIFT_BUILD    := $(CHECK_BUILD)/scan_shift
+SHIFT_TILE_DEF ?= build/pie_tile/final.def
+SHIFT_TOP_DEF  ?= build/oolong_pie/final.def
+SHIFT_TILE_LEF ?= build/oolong_pie/views/pie_tile.lef
+SHIFT_INPUTS    = SHIFT_TILE_DEF=$(SHIFT_TILE_DEF) SHIFT_TOP_DEF=$(SHIFT_TOP_DEF) CHECK_TILE_LEF=$(SHIFT_TILE_LEF)
 
 check-scan-shift:
 	@mkdir -p $(SHIFT_BUILD)
-	@CHECK_DEF=build/pie_tile/place.def CHECK_NETLIST=$(SHIFT_BUILD)/pie_tile.v \
-	  $(CHECK_OPENROAD) tests/checks/shift_netlist.tcl > $(SHIFT_BUILD)/netlist.log 2>&1 \
-	  || { tail -5 $(SHIFT_BUILD)/netlist.log; echo "FAIL  netlist    not written from build/pie_tile/place.def"; exit 1; }
-	@$(CHECK_PIN) python3 tests/checks/scan_shift.py --netlist $(SHIFT_BUILD)/pie_tile.v --work $(SHIFT_BUILD) \
-	  --jobs $(CHECK_JOBS) > $(SHIFT_BUILD)/report 2>&1; \
+	@rm -f $(SHIFT_BUILD)/pie_tile.v $(SHIFT_BUILD)/oolong_pie.v
+	@ls -l --time-style=+%F\ %T $(SHIFT_TILE_DEF) $(SHIFT_TOP_DEF) | awk '{print "input  " $$6 " " $$7 "  " $$8}'
+	@CHECK_DEF=$(SHIFT_TILE_DEF) CHECK_NETLIST=$(SHIFT_BUILD)/pie_tile.v \
+	  $(CHECK_OPENROAD) tests/checks/shift_netlist.tcl > $(SHIFT_BUILD)/netlist_tile.log 2>&1 \
+	  || tail -3 $(SHIFT_BUILD)/netlist_tile.log
+	@CHECK_DEF=$(SHIFT_TOP_DEF) CHECK_TILE_LEF=$(SHIFT_TILE_LEF) CHECK_NETLIST=$(SHIFT_BUILD)/oolong_pie.v \
+	  $(CHECK_OPENROAD) tests/checks/shift_netlist.tcl > $(SHIFT_BUILD)/netlist_top.log 2>&1 \
+	  || tail -3 $(SHIFT_BUILD)/netlist_top.log
+	@$(CHECK_PIN) python3 tests/checks/scan_shift.py --tile $(SHIFT_BUILD)/pie_tile.v --top $(SHIFT_BUILD)/oolong_pie.v \
+	  --work $(SHIFT_BUILD) --jobs $(CHECK_JOBS) > $(SHIFT_BUILD)/report 2>&1; \
 	status=$$?; cat $(SHIFT_BUILD)/report; exit $$status
 
-# Each planted fault of tests/cases/scan_shift must fail a chain or the count
+# Each planted fault of tests/cases/scan_shift must fail its result line
 test-check-scan-shift:
 	@mkdir -p $(CHECK_BUILD)
-	@env $(CHECK_INPUTS) CHECK_BUILD=$(CHECK_BUILD) CHECK_JOBS=$(CHECK_JOBS) \
+	@env $(SHIFT_INPUTS) CHECK_BUILD=$(CHECK_BUILD) CHECK_JOBS=$(CHECK_JOBS) \
 	  CHECK_OPENROAD="$(CHECK_OPENROAD)" $(CHECK_PIN) tests/checks/scan_shift_cases.sh
 
 # ----------------------------------------------------------------------------

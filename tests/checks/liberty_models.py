@@ -173,9 +173,6 @@ def model(name, body):
     if flops:
         states, flop_body = flops[0]
         state, inverse = [part.strip() for part in states.split(",")]
-        for key in ("clear", "preset"):
-            if attribute(flop_body, key):
-                raise LibertyError(f"{name} has an asynchronous {key}")
         clock = attribute(flop_body, "clocked_on")
         next_state = attribute(flop_body, "next_state")
         if not clock or not next_state:
@@ -187,9 +184,30 @@ def model(name, body):
         if clock not in inputs:
             raise LibertyError(f"{name} is clocked on {clock}")
         lines += [f"  logic {state};",
-                  f"  logic {inverse};",
-                  f"  always_ff @({edge} {clock}) {state} <= {expression(next_state, names)};",
-                  f"  assign {inverse} = ~{state};"]
+                  f"  logic {inverse};"]
+
+        # Asynchronous clear and preset, both at once as clear_preset_var
+        clear, preset = attribute(flop_body, "clear"), attribute(flop_body, "preset")
+        if clear or preset:
+            both = [attribute(flop_body, f"clear_preset_var{index}") for index in (1, 2)]
+            if clear and preset and not all(value in ("L", "H") for value in both):
+                raise LibertyError(f"{name} has clear_preset_var {both}")
+            level = {"L": "1'b0", "H": "1'b1"}
+            clear_term = expression(clear, set(inputs)) if clear else "1'b0"
+            preset_term = expression(preset, set(inputs)) if preset else "1'b0"
+            lines += [f"  logic clear_{state};",
+                      f"  logic preset_{state};",
+                      f"  assign clear_{state} = {clear_term};",
+                      f"  assign preset_{state} = {preset_term};",
+                      f"  always_ff @({edge} {clock} or posedge clear_{state} or posedge preset_{state})",
+                      f"    if (clear_{state} && preset_{state}) {state} <= {level.get(both[0], '')};",
+                      f"    else if (clear_{state}) {state} <= 1'b0;",
+                      f"    else if (preset_{state}) {state} <= 1'b1;",
+                      f"    else {state} <= {expression(next_state, names)};",
+                      f"  assign {inverse} = clear_{state} && preset_{state} ? {level.get(both[1], '')} : ~{state};"]
+        else:
+            lines += [f"  always_ff @({edge} {clock}) {state} <= {expression(next_state, names)};",
+                      f"  assign {inverse} = ~{state};"]
 
     for pin in outputs:
         function = attribute(pins[pin][1], "function")

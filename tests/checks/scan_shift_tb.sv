@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_tb.sv : every scan chain of the tile netlist shifted through
+// scan_shift_tb.sv : every scan chain of a cut netlist shifted through
 // ============================================================================
 
 module scan_shift_tb #(
@@ -14,6 +14,37 @@ module scan_shift_tb #(
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
+`ifdef SHIFT_TOP
+  // Both clocks pulse together, as a tester shifts them
+  oolong_pie dut (
+    .clk             (clk),
+    .cfg_clk         (clk),
+    .rst_n           (1'b1),
+    .cfg_rst_n       (1'b1),
+    .atom_in_data    ('0),
+    .atom_in_valid   (1'b0),
+    .atom_in_ready   (),
+    .force_out_data  (),
+    .force_out_valid (),
+    .force_out_ready (1'b0),
+    .load_data       ('0),
+    .load_valid      (1'b0),
+    .load_ready      (),
+    .unload_data     (),
+    .unload_valid    (),
+    .unload_ready    (1'b0),
+    .reg_req         (1'b0),
+    .reg_write       (1'b0),
+    .reg_addr        ('0),
+    .reg_wdata       ('0),
+    .reg_ack         (),
+    .reg_rdata       (),
+    .scan_en         (1'b1),
+    .test_mode       (1'b1),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+`else
   pie_tile dut (
     .clk             (clk),
     .rst_n           (1'b1),
@@ -35,6 +66,7 @@ module scan_shift_tb #(
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+`endif
 
   logic [CHAINS-1:0] pattern [PATTERN];
   logic [CHAINS-1:0] seen    [CYCLES];
@@ -53,7 +85,9 @@ module scan_shift_tb #(
     // Pattern, its first bit a one on every chain to mark the length
     pattern[0] = '1;
     for (int position = 1; position < PATTERN; position++) begin
-      pattern[position] = CHAINS'($urandom);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        pattern[position][chain] = 1'($urandom);
+      end
     end
 
     // Flush with zeros, which leaves each chain's output at its polarity
@@ -66,7 +100,7 @@ module scan_shift_tb #(
       shift(cycle < PATTERN ? pattern[cycle] : '0, seen[cycle]);
     end
 
-    // Length and mismatches of each chain
+    // Length, polarity and mismatches of each chain
     for (int chain = 0; chain < CHAINS; chain++) begin
       int length;
       int wrong;
@@ -76,7 +110,7 @@ module scan_shift_tb #(
         if (seen[cycle][chain] != idle[chain]) length = cycle;
       end
       if (length < 0) begin
-        $display("chain %0d length none mismatches none", chain);
+        $display("chain %0d length none mismatches none inverted %0d", chain, idle[chain]);
       end else begin
         for (int cycle = 0; cycle < CYCLES; cycle++) begin
           int   source;
@@ -85,7 +119,7 @@ module scan_shift_tb #(
           expected = (source >= 0 && source < PATTERN) ? pattern[source][chain] : 1'b0;
           if (seen[cycle][chain] != (expected ^ idle[chain])) wrong++;
         end
-        $display("chain %0d length %0d mismatches %0d", chain, length, wrong);
+        $display("chain %0d length %0d mismatches %0d inverted %0d", chain, length, wrong, idle[chain]);
       end
     end
     $display("shifts %0d", LIMIT + CYCLES);

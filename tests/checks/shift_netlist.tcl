@@ -1,16 +1,21 @@
 # ============================================================================
-# shift_netlist.tcl : tile netlist cut to its scan and clock paths
+# shift_netlist.tcl : netlist of one level cut to its scan and clock paths
 # ============================================================================
 # With scan_en at 1 a flop takes SI and a clock gate passes the clock, so the
 # copy keeps every flop and clock gate and only the cells that feed their
 # SI, SE and CLK pins or a scan_out port. D pins and clock-gate enables are
 # tied low. A flop or gate whose SE is not at 1 then takes a 0 in place of
-# the pattern, and the shift fails.
+# the pattern, and the shift fails. At the top each tile instance is kept
+# with its clock, test and scan pins, and its other inputs are tied low.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+if {[info exists ::env(CHECK_TILE_LEF)]} {
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $::env(CHECK_TILE_LEF)
 }
 read_def $::env(CHECK_DEF)
 
@@ -19,6 +24,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Cells kept
 # ----------------------------------------------------------------------------
+set tile_pins {clk scan_en test_mode scan_in*}
+
+proc is_tile {inst} {
+  expr {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm {scan_in[0]}] ne "NULL"}
+}
+
 proc is_gate {inst} {
   expr {[$inst findITerm GCLK] ne "NULL"}
 }
@@ -27,19 +38,28 @@ proc is_sequential {inst} {
   expr {[$inst findITerm CLK] ne "NULL" && ![is_gate $inst]}
 }
 
-proc shift_pins {inst} {
-  if {[is_gate $inst]} { return {CLK SE} }
-  return {SI SE CLK}
+proc is_shift_pin {inst pin} {
+  if {[is_tile $inst]} {
+    foreach pattern $::tile_pins {
+      if {[string match $pattern $pin]} { return 1 }
+    }
+    return 0
+  }
+  if {[is_gate $inst]} { return [expr {$pin in {CLK SE}}] }
+  expr {$pin in {SI SE CLK}}
 }
 
 set keep [dict create]
 set todo {}
+set tiles 0
 foreach inst [$block getInsts] {
-  if {![is_sequential $inst] && ![is_gate $inst]} continue
+  if {![is_sequential $inst] && ![is_gate $inst] && ![is_tile $inst]} continue
+  if {[is_tile $inst]} { incr tiles }
   dict set keep [$inst getName] 1
-  foreach pin [shift_pins $inst] {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend todo [$iterm getNet] }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [is_shift_pin $inst [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend todo [$iterm getNet]
+    }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -78,16 +98,15 @@ foreach inst [$block getInsts] {
     incr removed
     continue
   }
-  if {![is_sequential $inst] && ![is_gate $inst]} continue
-  set pins [shift_pins $inst]
+  if {![is_sequential $inst] && ![is_gate $inst] && ![is_tile $inst]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] in $pins} continue
+    if {[is_shift_pin $inst [[$iterm getMTerm] getName]]} continue
     $iterm disconnect
     $iterm connect $low
     incr tied
   }
 }
-puts "shift netlist: [dict size $keep] cells kept, $removed removed, $tied pins tied low"
+puts "shift netlist: [dict size $keep] cells kept ($tiles tiles), $removed removed, $tied pins tied low"
 
 write_verilog $::env(CHECK_NETLIST)
