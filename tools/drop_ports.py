@@ -4,8 +4,10 @@
 # ============================================================================
 """Writes a copy of a flat structural netlist without the named output ports.
 
-Cells that drove only those ports are left open, as the reference of the
-equivalence check leaves the ports out too.
+Each port becomes a wire of the same name and width, so every cell that
+drove or read it keeps its connection. The cells that drove only the port
+are left without a load, as the reference of the equivalence check leaves
+the port out too.
 """
 
 import argparse
@@ -19,27 +21,19 @@ def drop_ports(text, ports):
     match = header.search(text)
     if not match:
         raise SystemExit("drop_ports: no module header")
-    kept = [name.strip() for name in match.group(2).split(",")]
-    missing = [port for port in ports if port not in kept]
+    if header.search(text, match.end()):
+        raise SystemExit("drop_ports: more than one module")
+    listed = [name.strip() for name in match.group(2).split(",")]
+    missing = [port for port in ports if port not in listed]
     if missing:
         raise SystemExit(f"drop_ports: no port {', '.join(missing)}")
-    kept = [name for name in kept if name not in ports]
+    kept = [name for name in listed if name not in ports]
     text = text[: match.start(2)] + ", ".join(kept) + text[match.end(2):]
 
-    declaration = re.compile(rf"^\s*output\s+(\[[^\]]*\]\s*)?({names})\s*;\s*\n", re.M)
-    text, declared = declaration.subn("", text)
+    declaration = re.compile(rf"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)({names})(\s*;)", re.M)
+    text, declared = declaration.subn(r"\1wire\2\3\4", text)
     if declared != len(ports):
         raise SystemExit(f"drop_ports: {declared} of {len(ports)} outputs declared")
-
-    connection = re.compile(rf"(\.\w+\s*\()\s*\\?({names})(\s*\[\d+\])?\s*(\))")
-    text = connection.sub(r"\1\4", text)
-    assignment = re.compile(rf"^\s*assign\s+\\?({names})(\s*\[\d+\])?\s*=.*?;\s*\n", re.M)
-    text = assignment.sub("", text)
-
-    leftover = re.compile(rf"\b({names})\b")
-    for number, line in enumerate(text.splitlines(), 1):
-        if leftover.search(line) and not line.lstrip().startswith(("//", "/*")):
-            raise SystemExit(f"drop_ports: line {number} still names a port: {line.strip()}")
     return text
 
 

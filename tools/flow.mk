@@ -48,18 +48,25 @@ SIGNOFF_RUN   = $(PIN) flock $(SIGNOFF_LOCK) $(SIGNOFF) run
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# The reference leaves out the scan outputs, and so does a copy of the
-# netlist. eqcheck refuses links and inputs in its own folder, so it runs in
-# the build folder's real path with its inputs one folder down.
-# $(1) build folder, $(2) top, $(3) scan outputs, $(4) sources
+# The reference leaves out the scan outputs, and a copy of the netlist keeps
+# them as wires. eqcheck refuses links and inputs in its own folder, so a job
+# runs in the physical path of its folder with its inputs in eq/ below it.
+# Synthesis leaves its stages as hints, which speed the search several times
+# over and are not believed. Only exit status 0 is a proof, and 1
+# (EQ_DIFFERENT) is a difference found.
+# $(1) job folder, $(2) top, $(3) scan outputs, $(4) sources or netlist;
+# EQ_HINTS takes the synthesis folder as $(2), EQ_VERDICT the job's output
 EQCHECK      ?= eqcheck
 EQ_LIB        = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-EQ_REFERENCE  = $(GATESYN) ref --threads $(THREADS) --top $(2) --lib $(EQ_LIB) --remove-port $(3) \
+EQ_REFERENCE  = $(PIN) $(GATESYN) ref --threads $(THREADS) --top $(2) --lib $(EQ_LIB) --remove-port $(3) \
                 -o $(1)/eq/ref.v --findings $(1)/eq/ref.found $(4)
-EQ_NETLIST    = python3 tools/drop_ports.py $(1)/synth.v $(1)/eq/net.v $(3)
+EQ_NETLIST    = python3 tools/drop_ports.py $(4) $(1)/eq/net.v $(3)
+EQ_HINTS      = rm -rf $(1)/eq/stages && cp -r $(2)/stages $(1)/eq/stages
 EQ_JOB        = tools/$(1).eqcheck.yaml
 EQ_RESULT    := eq/eqcheck.json
-EQ_CHECK      = cd $(realpath $(1)) && $(EQCHECK) --config $(CURDIR)/$(call EQ_JOB,$(2))
+EQ_CHECK      = (cd -P $(1) && $(PIN) $(EQCHECK) --config $(CURDIR)/$(call EQ_JOB,$(2)))
+EQ_DIFFERENT := 1
+EQ_VERDICT    = sed -n 's/.*\] \(Found difference .*\|Verdict: .*\)/\1/p' $(1)
 
 # ----------------------------------------------------------------------------
 # Versions
