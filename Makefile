@@ -155,16 +155,53 @@ test-flow-checks: $(TILE_BUILD)/place.odb
 	@$(TILE_ENV) $(call LAYOUT,$(TILE_BUILD)/check.faults) $(FAULT_CASES)/faults.tcl > /dev/null \
 	  && echo "stray macro and open supply pin: caught" || { echo "stray macro or open supply pin: missed"; exit 1; }
 
-# Synthesized netlist against the RTL, with scan_en held low
-equiv-tile: $(TILE_BUILD)/$(EQ_RESULT)
+# ----------------------------------------------------------------------------
+# Tile equivalence
+# ----------------------------------------------------------------------------
+# The placed tile, the last netlist of the CI flow, against the RTL with
+# scan_en held low. equiv-tile-synth and equiv-tile-final prove the
+# synthesized netlist and the routed tile the same way. Each job runs in a
+# folder of its own under build/equiv.
+EQ_BUILD   := build/equiv
+EQ_SOURCES := $(TILE_RTL) $(call EQ_JOB,$(TILE)) tools/drop_ports.py
 
-$(TILE_BUILD)/$(EQ_RESULT): $(TILE_BUILD)/synth.v $(call EQ_JOB,$(TILE)) tools/drop_ports.py
+# $(1) job folder, $(2) netlist
+define equiv_inputs
+@rm -rf $(1)/eq && mkdir -p $(1)/eq
+$(call EQ_REFERENCE,$(1),$(TILE),scan_out,$(TILE_RTL)) > $(1)/reference.log 2>&1 \
+  || { tail -5 $(1)/reference.log; exit 1; }
+$(call EQ_NETLIST,$(1),$(TILE),scan_out,$(2))
+$(call EQ_HINTS,$(1),$(TILE_BUILD))
+endef
+
+define equiv_proof
+$(call equiv_inputs,$(1),$(2))
+$(call EQ_CHECK,$(1),$(TILE)) > $(1)/equiv.out 2>&1 \
+  || { $(call EQ_VERDICT,$(1)/equiv.out); tail -3 $(1)/equiv.out; exit 1; }
+@$(call EQ_VERDICT,$(1)/equiv.out)
+endef
+
+.PHONY: equiv-tile-synth equiv-tile-final test-equiv-tile
+equiv-tile: $(EQ_BUILD)/place/$(EQ_RESULT)
+equiv-tile-synth: $(EQ_BUILD)/synth/$(EQ_RESULT)
+equiv-tile-final: $(EQ_BUILD)/final/$(EQ_RESULT)
+
+# Taps and fill have no function and leave the netlist
+EQ_LAYOUTS := $(EQ_BUILD)/place/layout.v $(EQ_BUILD)/final/layout.v
+
+$(EQ_LAYOUTS): $(EQ_BUILD)/%/layout.v: $(TILE_BUILD)/%.odb flow/lib/netlist.tcl
 	@mkdir -p $(@D)
-	$(call EQ_REFERENCE,$(TILE_BUILD),$(TILE),scan_out,$(TILE_RTL)) > $(@D)/ref.log 2>&1
-	$(call EQ_NETLIST,$(TILE_BUILD),$(TILE),scan_out)
-	$(call EQ_CHECK,$(TILE_BUILD),$(TILE)) > $(abspath $(@D))/equiv.out 2>&1 \
-	  || { tail -5 $(@D)/equiv.out; exit 1; }
-	@tail -1 $(@D)/equiv.out
+	FLOW_ODB=$< FLOW_NETLIST=$@ $(call LAYOUT,$(@D)/netlist) flow/lib/netlist.tcl \
+	  > /dev/null || { tail -5 $(@D)/netlist.log; exit 1; }
+
+$(EQ_LAYOUTS:layout.v=$(EQ_RESULT)): $(EQ_BUILD)/%/$(EQ_RESULT): $(EQ_BUILD)/%/layout.v \
+                                     $(TILE_BUILD)/synth.v $(EQ_SOURCES)
+	$(call equiv_proof,$(EQ_BUILD)/$*,$<)
+
+$(EQ_BUILD)/synth/$(EQ_RESULT): $(TILE_BUILD)/synth.v $(EQ_SOURCES)
+	$(call equiv_proof,$(EQ_BUILD)/synth,$<)
+
+include tests/equiv.mk
 
 tool-versions:
 	@$(TOOL_VERSIONS)
