@@ -16,8 +16,8 @@ SIGNOFF_LOCK ?= /var/cache/oolong-pie/signoff.lock
 
 signoff: views-tile gds-top
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
-	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j 4 ; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/oolong_pie.toml -j 4 ; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j 4 $(SIGNOFF_FLAGS) ; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/oolong_pie.toml -j 4 $(SIGNOFF_FLAGS) ; \
 	$(MAKE) checks
 
 # Small pictures of the routed levels, committed under doc/
