@@ -20,5 +20,9 @@ read_def $def
 
 # Cells are drawn only where they span a few pixels, so the resolution
 # follows the level: about 1,000 pixels across.
+# Signal wires are shown, supplies and the bump layers are not
 set resolution $::env(PICTURE_RESOLUTION)
-save_image -resolution $resolution -display_option {Nets/* false} $image
+save_image -resolution $resolution \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M8 false} -display_option {Layers/M9 false} -display_option {Layers/V8 false} \
+  $image
