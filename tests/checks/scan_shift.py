@@ -198,6 +198,9 @@ class Check:
             measured[chain] = (int(length), inverted == "1")
             self.report(int(length) > 0 and int(wrong) == 0, f"{level}.chain.{chain}",
                         f"{length} flops, {polarity}, {pattern}-bit pattern out with {wrong} wrong bits")
+        with open(os.path.join(work, "lengths.txt"), "w") as out:
+            for chain, (length, inverted) in sorted(measured.items()):
+                out.write(f"chain {chain} length {length} inverted {int(inverted)}\n")
         missing = sorted(set(range(chains)) - set(measured))
         if missing:
             self.report(False, f"{level}.chains", f"no result for chains {missing}")
@@ -242,20 +245,42 @@ class Check:
                             f"as long as the tile's own" + (f", wrong: {', '.join(wrong[:4])}" if wrong else ""))
         return measured
 
+    def lengths(self, path):
+        """Tile chain lengths of an earlier run, for the top alone."""
+        measured = {}
+        try:
+            with open(path) as handle:
+                for line in handle:
+                    match = re.fullmatch(r"chain (\d+) length (\d+) inverted ([01])", line.strip())
+                    if not match:
+                        raise ValueError(f"unparsed line {line.strip()!r} in {path}")
+                    measured[int(match.group(1))] = (int(match.group(2)), match.group(3) == "1")
+        except (OSError, ValueError) as error:
+            self.report(False, "tile.lengths", f"could not run: {error}")
+            return None
+        ok = sorted(measured) == list(range(TILE_CHAINS)) and all(length for length, _ in measured.values())
+        self.report(ok, "tile.lengths", f"{len(measured)} chains of {min(length for length, _ in measured.values())} "
+                    f"to {max(length for length, _ in measured.values())} flops read from {path}"
+                    if measured else f"no chain in {path}")
+        return measured if ok else None
+
 
 def main():
     parser = argparse.ArgumentParser(description="shift a pattern through the scan chains of the tile and the top")
     parser.add_argument("--tile", required=True, help="cut netlist of the tile")
     parser.add_argument("--top", help="cut netlist of the top, whose tiles are the tile netlist")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--tile-work", help="build folder of the tile, shared between runs")
+    parser.add_argument("--tile-lengths", help="chain lengths of an earlier tile run, which is not repeated")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--verilator", default="verilator")
     args = parser.parse_args()
 
     check = Check(args)
-    tile_lengths = check.level("tile", [args.tile], args.tile_work or os.path.join(args.work, "tile"))
+    if args.tile_lengths:
+        tile_lengths = check.lengths(args.tile_lengths)
+    else:
+        tile_lengths = check.level("tile", [args.tile], os.path.join(args.work, "tile"))
     if args.top:
         check.level("top", [args.tile, args.top], os.path.join(args.work, "top"), tile_lengths)
     return check.finish()
