@@ -10,7 +10,11 @@ TOP_BUILD  := build/oolong_pie
 TOP_RTL    := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC    := constraints/oolong_pie.flow.sdc constraints/oolong_pie.ports.sdc /opt/signoff/sdc.tcl
 TOP_VIEWS  := $(TOP_BUILD)/views/pie_tile.lef $(addprefix $(TOP_BUILD)/views/pie_tile_,ss.lib tt.lib ff.lib)
-TOP_SETUP  := flow/oolong_pie/setup.tcl $(wildcard flow/lib/*.tcl) $(TOP_SDC) $(TOP_VIEWS)
+# The library files that the top's scripts source, so that a new picture or
+# netlist script starts no layout stage again
+TOP_LIB    := $(addprefix flow/lib/,views.tcl stages.tcl checks.tcl scan_stitch.tcl \
+                top_clock.tcl top_floorplan.tcl top_power.tcl top_scan.tcl)
+TOP_SETUP  := flow/oolong_pie/setup.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_VIEWS)
 TOP_ENV    := FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS)
 TOP_MODES  := constraints/oolong_pie.flow.sdc constraints/oolong_pie.func.sdc constraints/oolong_pie.shift.sdc
 
