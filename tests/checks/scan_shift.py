@@ -154,15 +154,16 @@ class Check:
             return None
 
         # Build and run. A chain more than twice the even share is unmeasured
-        # and fails, as it would fail the balance anyway. The pattern outruns
-        # the longest measurable chain at the tile.
+        # and fails, as it would fail the balance anyway. The C++ is compiled
+        # without optimization, which takes a quarter of the time and
+        # doubles the few seconds of the run.
         share = math.ceil(chained / chains)
         limit = 2 * share
         pattern = share + 64
         start = time.time()
         build = [self.args.verilator, "--binary", "--timing", "-j", str(self.args.jobs), "-Wno-fatal",
                  "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb",
-                 "-Mdir", os.path.join(work, "obj"),
+                 "-Mdir", os.path.join(work, "obj"), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                  f"-GCHAINS={chains}", f"-GLIMIT={limit}", f"-GPATTERN={pattern}"]
         if level == "top":
             build.append("+define+SHIFT_TOP")
@@ -179,8 +180,10 @@ class Check:
         run = subprocess.run([binary], capture_output=True, text=True)
         with open(os.path.join(work, "run.log"), "w") as log:
             log.write(run.stdout + run.stderr)
-        self.report(run.returncode == 0, f"{level}.run",
-                    f"built in {build_time:.0f} s, {limit + limit + pattern} shifts in {time.time() - start:.1f} s")
+        shifts = re.search(r"^shifts (\d+)$", run.stdout, re.M)
+        self.report(run.returncode == 0 and shifts, f"{level}.run",
+                    f"built in {build_time:.0f} s, {shifts.group(1) if shifts else 'no count of'} shifts "
+                    f"in {time.time() - start:.1f} s")
 
         # Chains
         measured = {}

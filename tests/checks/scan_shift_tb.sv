@@ -90,8 +90,9 @@ module scan_shift_tb #(
       end
     end
 
-    // Flush with zeros, which leaves each chain's output at its polarity
-    for (int cycle = 0; cycle < LIMIT; cycle++) begin
+    // Flush with zeros, which leaves each chain's output at its polarity.
+    // The last read follows LIMIT edges, so a chain of LIMIT flops is empty.
+    for (int cycle = 0; cycle <= LIMIT; cycle++) begin
       shift('0, idle);
     end
 
@@ -122,7 +123,7 @@ module scan_shift_tb #(
         $display("chain %0d length %0d mismatches %0d inverted %0d", chain, length, wrong, idle[chain]);
       end
     end
-    $display("shifts %0d", LIMIT + CYCLES);
+    $display("shifts %0d", LIMIT + 1 + CYCLES);
     $finish;
   end
 
