@@ -37,19 +37,19 @@ edge. The two are asynchronous. Every external delay of the interface
 specification counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. The registers of the neighbouring
 blocks that talk to these ports must therefore be clocked at the same
-latency, within the port skew below. The latencies measured by the sign-off
-command on the routed top are listed below (top sign-off run of
-00:40, runs/README.rst).
+latency, within the port skew below. The latencies below were measured by
+the sign-off command on the top rebuilt at commit cd2e4f5 (top sign-off,
+slack only, runs/README.rst).
 
 ========  ==========================  ==========================
 Corner    Mean ``clk`` arrival (ps)   Mean ``cfg_clk`` arrival (ps)
 ========  ==========================  ==========================
-SS        504                         123
-TT        391                         95
-FF        327                         80
+SS        515                         100
+TT        401                         78
+FF        337                         66
 ========  ==========================  ==========================
 
-The port registers lie within 32 ps of the mean arrival at SS. A chip that
+The port registers lie within 34 ps of the mean arrival at SS. A chip that
 clocks the neighbour at the pin's time instead loses the whole latency from
 its budget, and the east outputs then fail.
 

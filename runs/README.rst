@@ -29,6 +29,11 @@ tile route 1                route          +8.6   0    +7.2   0         0    21,
 tile sign-off 1             sign-off       +23.6  0    +7.0   0         0    21,453 die   tile-route-1
 tile route 2                route          +9.3   0    +7.6   0         0    21,453 die   tile-route-1
 flat timing 1               both levels    +6.0   0    +7.6   \-        \-   \-           check-flat-timing
+tile route 3, rebuilt       route          +9.3   0    +7.6   0         0    21,453 die   signoff
+top route 3, rebuilt        route          +35.8  0    +10.2  0         0    242,377 die  signoff
+tile sign-off 3             sign-off       +27.6  0    +7.0   0         0    21,453 die   signoff
+top sign-off, slack only    sign-off       +31.2  0    +8.4   \-        \-   242,377 die  signoff
+flat timing 2               both levels    +16.5  0    +6.2   \-        \-   \-           check-flat-timing
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records
@@ -45,5 +50,8 @@ Record                          Subject
 ``top_clock.rst``               clock trunk and tree of the top
 ``top_hold.rst``                fast-corner hold of the top
 ``top_route.rst``               global and detailed route of the top
+``tile-route-2.rst``            second routed tile, its views and sign-off
+``top_signoff.rst``             whole top runs 1 to 3
 ``signoff.rst``                 whole sign-off runs of both levels
+``gatesim_reset.rst``           random-start runs and the bench's reset
 ==============================  ===================================================
