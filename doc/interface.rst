@@ -169,10 +169,12 @@ nothing.
 
 While the ``clk`` domain is in reset, ``atom_in_ready``, ``load_ready``,
 ``unload_valid`` and ``force_out_valid`` are 0, and a register access waits
-for the release. A run, a clear or an unload in progress is abandoned, and
-atoms and forces in flight are lost. The stored-atom memory keeps its
-contents. A force-sum word that was being updated may hold its old or its
-new value. ``RUN``, ``STATUS``, ``PASS_DONE`` and ``LOAD_PTR`` return to 0.
+for the release. ``rst_n`` clears its synchronizer asynchronously, so these
+outputs are 0 from the first rising edge of ``clk`` after ``rst_n`` falls. A
+run, a clear or an unload in progress is abandoned, and atoms and forces in
+flight are lost. The stored-atom memory keeps its contents. A force-sum word
+that was being updated may hold its old or its new value. ``RUN``,
+``STATUS``, ``PASS_DONE`` and ``LOAD_PTR`` return to 0.
 
 The ``clk`` side of the register crossing is not reset by ``rst_n``. An
 access acknowledged before the reset stays acknowledged until ``reg_req``
@@ -184,9 +186,10 @@ release, and is performed once the synchronized reset has released.
 -----------------------
 
 While the ``cfg_clk`` domain is in reset, ``reg_ack`` and ``reg_rdata`` are
-0. The ``clk`` domain keeps running. An access whose request overlaps
-``cfg_rst_n`` may have taken effect, at most once. If ``reg_req`` is still
-1 after the release, ``reg_ack`` rises again for that same access.
+0, from the first rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls. The
+``clk`` domain keeps running. An access whose request overlaps ``cfg_rst_n``
+may have taken effect, at most once. If ``reg_req`` is still 1 after the
+release, ``reg_ack`` rises again for that same access.
 
 6 Meeting Requests
 ==================
