@@ -117,8 +117,11 @@ module oolong_pie_tb;
     end
   end
 
-  wire clk_quiet = !rst_n && clk_reset_edges >= 2;
-  wire cfg_quiet = !cfg_rst_n && cfg_reset_edges >= 2;
+  // The ports are quiet from the first edge after a reset falls, because the
+  // reset reaches the synchronized reset at once (Oolong-PIE Interface,
+  // section 5). A synchronizer that waits for an edge shows one edge late.
+  wire clk_quiet = !rst_n && clk_reset_edges >= 1;
+  wire cfg_quiet = !cfg_rst_n && cfg_reset_edges >= 1;
 
   // ==========================================================================
   // Design
