@@ -54,4 +54,5 @@ Record                          Subject
 ``top_signoff.rst``             whole top runs 1 to 3
 ``signoff.rst``                 whole sign-off runs of both levels
 ``gatesim_reset.rst``           random-start runs and the bench's reset
+``mutants.rst``                 surviving mutants of the top and their answers
 ==============================  ===================================================
