@@ -14,10 +14,15 @@ ci:
 # lock, since each takes most of the machine's memory.
 SIGNOFF_LOCK ?= /var/cache/oolong-pie/signoff.lock
 
+# The top's drc reads 489 windows of 10 um, about 2 minutes each: with 14
+# jobs the whole top run took an hour, and with 4 it would take several.
+SIGNOFF_JOBS_TILE ?= 4
+SIGNOFF_JOBS_TOP  ?= 14
+
 signoff: views-tile gds-top
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
-	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j 4 $(SIGNOFF_FLAGS) ; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/oolong_pie.toml -j 4 $(SIGNOFF_FLAGS) ; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j $(SIGNOFF_JOBS_TILE) $(SIGNOFF_FLAGS) ; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/oolong_pie.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) ; \
 	$(MAKE) checks
 
 # Small pictures of the routed levels, committed under doc/
