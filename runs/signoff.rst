@@ -10,17 +10,23 @@ Sign-off Runs
 ======
 
 Each whole run below is ``signoff run signoff/NAME.toml -j 4``, one at a
-time under the sign-off lock. None has given SIGNOFF PASS, so the design is
-not signed off. The failing items of the latest run of each level stand in
+time under the sign-off lock. The tile's run tile-3 and the top's run top-5 gave
+SIGNOFF PASS. The failing items of the latest run of each level stand in
 ``signoff/pending``.
 
-==========  ============================  ===============  ==========  ===========
+==========  ============================  ===============  ==========  ==================
 Run         Layout                        Verdict          Minutes     Record
-==========  ============================  ===============  ==========  ===========
+==========  ============================  ===============  ==========  ==================
 top-1       top route on placed-tile      FAIL             about 60    this file
             views (commit fca4299)
 tile-1      tile-route-1 (deeb508)        FAIL             59          tile-route-1
-==========  ============================  ===============  ==========  ===========
+tile-2      tile-route-2 (7622979)        FAIL, gatesim    92          tile-route-2
+top-2       restitched chains             stopped          \-          top_signoff
+top-3       routed tile views             stopped in drc   \-          top_signoff
+tile-3      rebuilt tile (cd2e4f5)        PASS             90          this file
+top-4       rebuilt top (e024a0f)         stopped          \-          this file
+top-5       rebuilt top (79fff4c)         PASS             60          this file
+==========  ============================  ===============  ==========  ==================
 
 2 Top, First Run
 ================
@@ -71,9 +77,105 @@ unread reserved inputs, and a clock slew of 67.5 ps at TT. Each has a fix
 in the second routed tile (commit 7622979), whose whole run had not
 finished when this record was written.
 
-4 Not Run
+4 Tile, Third Run
+================
+
+Both levels were rebuilt from the committed scripts on a new machine, with
+an empty build folder, at commit cd2e4f5. ``make views-tile`` took 4 min
+36 s from synthesis to the views, and every stage gave the figures of
+tile-route-2 (+9.3 ps setup at SS, +7.6 ps hold at FF in the flow). The run
+was ``signoff run signoff/pie_tile.toml -j 4 --record`` under the lock. The
+bench's reset now falls at 0.1 ns (``gatesim_reset.rst``), which was the
+only change against tile-2 that the run reads.
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 5139 s
+   PASS  mutants      2 of 2 items passed, 5388 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pie_tile: 26 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, goals, faults, record
+
+=======================  ===============
+Figure                   Value
+=======================  ===============
+setup_slack_func_SS_ns   0.027571
+hold_slack_func_FF_ns    0.006956
+clock_latency_ns         0.215
+clock_skew_ns            0.025
+clock_slew_ps            28.2
+ir_drop_pct              0.247
+power_mw                 10.28
+utilisation_pct          63.9
+drc_violations           0
+drc_stock_markers        18,747
+lines, branches          100%, 100%
+mutants, control         100%, 100%
+rtl_simulation_s         40.1
+=======================  ===============
+
+The figures in ``runs/signoff.csv`` came out equal to those of tile-2. The
+bench's eleven runs took 40.1 s together in this run, on a machine that
+also ran the top's timing, against the 40 s that the bench should stay
+under. The same runs took 32.3 s in all on one otherwise idle core. The
+drc check read 44 of the die's 216 windows of 10 um.
+
+5 Top, Fourth and Fifth Runs
+============================
+
+The top was rebuilt with the tile at commit cd2e4f5. ``make gds-top`` took
+5 min 51 s from synthesis to the GDS, with +35.8 ps setup at SS and +10.2
+ps hold at FF in the flow. Both runs were ``signoff run
+signoff/oolong_pie.toml --record`` under the lock, the first with ``-j 4``
+and the second with ``-j 14``.
+
+Run top-4 read a pending list that still held rows for lvs, power, ir,
+levels and record, although ``--only`` runs had shown them passing. A row
+under which nothing fails fails its check, and lvs failed so. The run was
+also running drc one window at a time: 5 of 489 windows in 10 minutes,
+since the other checks held three of its four jobs. It was stopped after
+34 minutes, the rows were removed, and top-5 was started with 14 jobs.
+
+Run top-5 passed every check. Its drc cut 489 of the die's 2,444 windows
+of 10 um in about 25 minutes and ran the deck on them in about 33, 14 at a
+time.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3592 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS oolong_pie: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+=========================  ===============
+Figure                     Value
+=========================  ===============
+setup_slack_func_SS_ns     0.031160
+hold_slack_func_FF_ns      0.008421
+setup_slack_shift_SS_ns    0.655496
+clock_latency_ns           0.515
+clock_skew_ns              0.053
+port_skew_ns               0.034
+clock_slew_ps              37.2
+ir_drop_pct                1.96
+power_mw                   185.5
+utilisation_pct            79.7
+drc_violations             0
+drc_stock_markers          356,784
+router_violations          0
+lines, branches            100%, 99.6%
+mutants, control           86.7%, 90%
+rtl_simulation_s           37.0
+=========================  ===============
+
+6 Not Run
 =========
 
-No run has used ``--record`` to completion, so ``runs/signoff.csv`` does
-not exist and the record check fails at both levels. The tile's static IR
-has not been judged.
+``make signoff`` has not been run in one call from a clean checkout. Its
+steps were run one at a time from an empty build folder: the two flows,
+tile-3, top-5 and each target of ``make checks``. The bench's sharper reset
+check of commit dd3a076 came after both whole runs, so their bench, gatesim
+and mutant items were run on the bench before it. The drc checks read a
+fifth of each die, drawn by the sign-off command.
