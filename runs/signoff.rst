@@ -137,7 +137,7 @@ since the other checks held three of its four jobs. It was stopped after
 34 minutes, the rows were removed, and top-5 was started with 14 jobs.
 
 Run top-5 passed every check. Its drc cut 489 of the die's 2,444 windows
-of 10 um in about 25 minutes and ran the deck on them in about 33, 14 at a
+of 10 um in about 20 minutes and ran the deck on them in about 31, 14 at a
 time.
 
 .. code-block:: text
