@@ -34,6 +34,7 @@ top route 3, rebuilt        route          +35.8  0    +10.2  0         0    242
 tile sign-off 3             sign-off       +27.6  0    +7.0   0         0    21,453 die   signoff
 top sign-off, slack only    sign-off       +31.2  0    +8.4   \-        \-   242,377 die  signoff
 flat timing 2               both levels    +16.5  0    +6.2   \-        \-   \-           check-flat-timing
+top sign-off 5              sign-off       +31.2  0    +8.4   0         0    242,377 die  signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records
