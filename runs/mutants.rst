@@ -67,8 +67,10 @@ RTL, passed all eleven bench runs. This agrees with the reasoning above but
 is not a proof, and the sign-off command reported that the design is too
 large for its own equivalence test of mutants.
 
-Not Run
-=======
+Gate-Level Runs
+===============
 
-The gate-level runs of the sign-off command have not been repeated with the
-sharper reset check of commit dd3a076.
+With the sharper check in the bench (commit b128f94), ``signoff run
+--only gatesim`` passed 22 of 22 items at both levels: every bench run on
+the synthesized and the final netlist, from three random starts and from
+all ones.

@@ -177,5 +177,8 @@ rtl_simulation_s           37.0
 steps were run one at a time from an empty build folder: the two flows,
 tile-3, top-5 and each target of ``make checks``. The bench's sharper reset
 check of commit dd3a076 came after both whole runs, so their bench, gatesim
-and mutant items were run on the bench before it. The drc checks read a
+and mutant items were run on the bench before it. With that check,
+``--only gatesim`` runs at commit b128f94 passed 22 of 22 items at each
+level, and CI's runs at the same commit passed bench, coverage and mutants
+at both levels (top mutants 90% and 90%). The drc checks read a
 fifth of each die, drawn by the sign-off command.
