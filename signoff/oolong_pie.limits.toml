@@ -78,3 +78,9 @@ min = 0.95
 [[goal]]
 figure = "bench_interactions_per_cycle"
 min = 7.5
+
+# Outline at RTL freeze: two rows of four frozen tiles, 10 um channels and
+# a spine one SRAM tall with its two routing bands (about 517.3 x 468.5 um)
+[[goal]]
+figure = "die_area_um2"
+max = 242400

@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 58% utilization at floorplan of the frozen tile
+# netlist on a 1.5:1 tall rectangle (119.664 x 179.280 um)
+[[goal]]
+figure = "die_area_um2"
+max = 21454
