@@ -16,14 +16,19 @@ SIGNOFF_LOCK ?= /var/cache/oolong-pie/signoff.lock
 
 # The top's drc reads 489 windows of 10 um, about 2 minutes each: with 14
 # jobs the whole top run took an hour, and with 4 it would take several.
-SIGNOFF_JOBS_TILE ?= 4
+# The tile's gate-level runs and mutants took 90 minutes with 4 jobs.
+SIGNOFF_JOBS_TILE ?= 14
 SIGNOFF_JOBS_TOP  ?= 14
 
+# Each part runs whatever the one before gave, and the target fails if any
+# of them failed.
 signoff: views-tile gds-top
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
-	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j $(SIGNOFF_JOBS_TILE) $(SIGNOFF_FLAGS) ; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/oolong_pie.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) ; \
-	$(MAKE) checks
+	@failed=0; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j $(SIGNOFF_JOBS_TILE) $(SIGNOFF_FLAGS) || failed=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/oolong_pie.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) checks || failed=1; \
+	exit $$failed
 
 # Small pictures of the routed levels, committed under doc/
 .PHONY: pictures
