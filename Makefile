@@ -217,3 +217,4 @@ include flow/oolong_pie.mk
 # ============================================================================
 include tests/checks.mk
 include tests/ci.mk
+include runs/closure/closure.mk
