@@ -30,7 +30,8 @@ signoff: views-tile gds-top
 	$(MAKE) checks || failed=1; \
 	exit $$failed
 
-# Small pictures of the routed levels, committed under doc/
+# Pictures of the routed levels, committed under doc/: the top and the tile
+# at about 1,000 pixels across, and the top at about 320 for the README
 .PHONY: pictures
 pictures:
 	PICTURE_DEF=build/oolong_pie/final.def PICTURE_FILE=doc/layout.png PICTURE_RESOLUTION=0.5 \
@@ -39,3 +40,6 @@ pictures:
 	PICTURE_DEF=build/pie_tile/final.def PICTURE_FILE=doc/layout_tile.png PICTURE_LEFS= PICTURE_RESOLUTION=0.2 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl \
 	  > build/picture_tile.log 2>&1
+	PICTURE_DEF=build/oolong_pie/final.def PICTURE_FILE=doc/layout_small.png PICTURE_RESOLUTION=1.6 \
+	  PICTURE_LEFS=build/oolong_pie/views/pie_tile.lef QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > build/picture_small.log 2>&1
