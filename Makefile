@@ -211,6 +211,7 @@ tool-versions:
 # ============================================================================
 include tools/top.mk
 include flow/oolong_pie.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Project checks and continuous integration
