@@ -14,7 +14,8 @@ FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-checks: check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt check-ir
+checks: check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt check-ir \
+        check-handoff
 test-checks: test-check-floorplan test-check-scan-shift test-check-reset-x test-check-ir
 
 # ----------------------------------------------------------------------------
@@ -186,3 +187,27 @@ check-ir: $(IR_REPORT)
 # power, a rail without bumps and a line that the check cannot read
 test-check-ir: $(IR_REPORT)
 	@tests/checks/ir_cases.sh $(IR_REPORT) $(CHECK_BUILD)/ir_cases
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+# The views in build/handoff as the hand-off left them, read as chip
+# integration would. Four sessions of the layout tool run at a time, one
+# thread each, on cores of their own.
+.PHONY: check-handoff test-check-handoff
+
+HANDOFF_CHECK_CORES ?= 11-14
+HANDOFF_CHECK_ENV    = CHECK_LAYOUT="taskset -c $(HANDOFF_CHECK_CORES) $(call CHECK_LAYOUT,1)" CHECK_JOBS=4 \
+                       PYTHON_EXE="taskset -c $(HANDOFF_CHECK_CORES) $(PYTHON_EXE)"
+
+check-handoff:
+	@ls -l --time-style=+%F\ %T build/handoff/pie_tile/pie_tile.v build/handoff/oolong_pie/oolong_pie.v 2>/dev/null \
+	  | awk '{print "input  " $$6 " " $$7 "  " $$8}'
+	@env $(HANDOFF_CHECK_ENV) CHECK_HANDOFF=build/handoff CHECK_WORK=$(CHECK_BUILD)/handoff \
+	  tests/checks/handoff_check.sh
+
+# Each planted fault of tests/cases/handoff must fail its items, in a copy
+# of the hand-off under build/handoff-test
+test-check-handoff:
+	@env $(HANDOFF_CHECK_ENV) CHECK_HANDOFF=build/handoff CHECK_CASES=build/handoff-test \
+	  tests/checks/handoff_cases.sh

@@ -9,8 +9,8 @@
 ci:
 	@bash tests/ci.sh
 
-# Every level from a clean checkout to GDS, then the sign-off command at
-# each level and the project's own checks. Whole sign-off runs wait on one
+# Every level from a clean checkout to GDS and its hand-off views, then the
+# sign-off command at each level and the project's own checks. Whole sign-off runs wait on one
 # lock, since each takes most of the machine's memory.
 SIGNOFF_LOCK ?= /var/cache/oolong-pie/signoff.lock
 
@@ -22,7 +22,7 @@ SIGNOFF_JOBS_TOP  ?= 14
 
 # Each part runs whatever the one before gave, and the target fails if any
 # of them failed.
-signoff: views-tile gds-top
+signoff: views-tile gds-top handoff
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
 	@failed=0; \
 	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j $(SIGNOFF_JOBS_TILE) $(SIGNOFF_FLAGS) || failed=1; \
