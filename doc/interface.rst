@@ -191,6 +191,42 @@ While the ``cfg_clk`` domain is in reset, ``reg_ack`` and ``reg_rdata`` are
 may have taken effect, at most once. If ``reg_req`` is still 1 after the
 release, ``reg_ack`` rises again for that same access.
 
+5.3 ``rst_n`` with ``test_mode`` at 1
+-------------------------------------
+
+With ``test_mode`` at 1 both reset synchronizers are bypassed, and
+``rst_n`` reaches the ``clk`` registers straight from the pin. It then
+acts at each rising edge of ``clk`` at which it is 0, and a single such
+edge resets the ``clk`` domain. A tester applies the reset in this way
+before capture, with ``rst_n`` at 0 over one rising edge of ``clk`` and
+``scan_en`` at 0. ``cfg_rst_n`` stays at 1, so the ``cfg_clk`` domain is
+not reset and does not see ``test_mode`` change.
+
+For a reset over one edge, the stream ports show the values listed below:
+from the fall of ``rst_n`` to the reset edge, after that edge, and from
+the next rising edge on.
+
+=====================  ================  ========  ===============================
+Port                   Before the edge   After it  From the next edge on
+=====================  ================  ========  ===============================
+``atom_in_ready``      unchanged         0         0 until a ``START``
+``force_out_valid``    unchanged         0         0 until a record is accepted
+``unload_valid``       unchanged         0         0 until an ``UNLOAD``
+``load_ready``         unchanged         0         1 while no run is active
+=====================  ================  ========  ===============================
+
+The block is then in the state after a reset that section 5.1 gives, and
+the register crossing behaves as described there, with the rise of
+``rst_n`` as the release. Every tile's partial port starts again with 4
+credits. A credit in flight on ``partial_credit`` at the reset edge is
+dropped, since the partial FIFOs of the reduction are emptied on that same
+edge.
+
+``test_mode`` returns to 0 after the second rising edge of ``clk`` that
+follows the rise of ``rst_n``, where the synchronizer has released as well,
+and the block goes on undisturbed. If ``test_mode`` returns to 0 earlier,
+the ``clk`` domain is held in reset again up to and including that edge.
+
 6 Meeting Requests
 ==================
 

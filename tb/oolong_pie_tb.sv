@@ -123,6 +123,13 @@ module oolong_pie_tb;
   wire clk_quiet = !rst_n && clk_reset_edges >= 1;
   wire cfg_quiet = !cfg_rst_n && cfg_reset_edges >= 1;
 
+  // Input valids are driven inverted for the high half of each checked
+  // cycle (see Ready independent of valid).
+  wire  probe_now       = clk_checks && rst_n;
+  logic atom_valid_true = 1'b0;
+  logic load_valid_true = 1'b0;
+  logic probe_inverted  = 1'b0;
+
   // ==========================================================================
   // Design
   // ==========================================================================
@@ -144,6 +151,7 @@ module oolong_pie_tb;
   logic [31:0]  reg_wdata       = '0;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
+  logic         test_mode       = 1'b0;
   logic [71:0]  scan_out;
 
   oolong_pie dut (
@@ -170,7 +178,7 @@ module oolong_pie_tb;
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (72'd0),
     .scan_out        (scan_out)
   );
@@ -433,6 +441,7 @@ module oolong_pie_tb;
   always @(posedge clk) begin : router
     logic         transfer;
     logic         offer;
+    logic         valid_next;
     logic [127:0] record;
 
     transfer = rst_n && atom_in_valid && atom_in_ready === 1'b1;
@@ -485,14 +494,16 @@ module oolong_pie_tb;
       offer = west_gap_pct == 0 || percent(west_random) >= west_gap_pct;
 
     if (offer) begin
-      atom_in_valid <= 1'b1;
+      valid_next    = 1'b1;
       atom_in_data  <= west_queue[0];
       west_real     <= 1'b1;
     end else begin
-      atom_in_valid <= west_idle_valid && clk_checks && west_queue.size() == 0;
+      valid_next    = west_idle_valid && clk_checks && west_queue.size() == 0;
       atom_in_data  <= junk_word(west_random);
       west_real     <= 1'b0;
     end
+    atom_valid_true <= valid_next;
+    atom_in_valid   <= valid_next ^ probe_now;
   end
 
   // ==========================================================================
@@ -566,11 +577,13 @@ module oolong_pie_tb;
     end
 
     if (clk_checks && load_queue.size() > 0) begin
-      load_valid <= 1'b1;
-      load_data  <= load_queue[0];
+      load_valid_true <= 1'b1;
+      load_valid      <= !probe_now;
+      load_data       <= load_queue[0];
     end else begin
-      load_valid <= 1'b0;
-      load_data  <= junk_word(load_random);
+      load_valid_true <= 1'b0;
+      load_valid      <= probe_now;
+      load_data       <= junk_word(load_random);
     end
   end
 
@@ -587,30 +600,34 @@ module oolong_pie_tb;
   // ==========================================================================
   // Ready independent of valid
   // ==========================================================================
-  // Shortly after each clk edge both input valids are inverted for 10 ps and
-  // the readies sampled again. A ready that follows its valid in the same
-  // cycle changes in that window, while the block's registers never see it.
-  always @(posedge clk) begin : ready_probe
-    logic atom_ready_before;
-    logic load_ready_before;
-    logic atom_valid_now;
-    logic load_valid_now;
+  // In each checked cycle the router and the loader drive both input valids
+  // inverted from the rising edge of clk. At the falling edge the readies
+  // are sampled and the valids put right, and the readies are compared at
+  // the next rising edge. A ready that follows its valid in the same cycle
+  // differs between the two halves, while the block's registers only ever
+  // see the right valids. Both changes fall on the clock's own edges,
+  // because two extra time steps in every cycle took about a third of the
+  // bench's running time.
+  always @(posedge clk) probe_inverted <= probe_now;
 
-    #0.2;
-    if (clk_checks && rst_n) begin
-      atom_ready_before = atom_in_ready;
-      load_ready_before = load_ready;
-      atom_valid_now    = atom_in_valid;
-      load_valid_now    = load_valid;
-      atom_in_valid     = !atom_valid_now;
-      load_valid        = !load_valid_now;
-      #0.01;
-      if (atom_in_ready !== atom_ready_before)
-        fail($sformatf("west: atom_in_ready followed atom_in_valid %b in the same cycle", !atom_valid_now));
-      if (load_ready !== load_ready_before)
-        fail($sformatf("north: load_ready followed load_valid %b in the same cycle", !load_valid_now));
-      atom_in_valid = atom_valid_now;
-      load_valid    = load_valid_now;
+  always @(negedge clk) begin : ready_probe
+    logic atom_ready_inverted;
+    logic load_ready_inverted;
+    logic atom_valid_inverted;
+    logic load_valid_inverted;
+
+    if (probe_inverted) begin
+      atom_ready_inverted = atom_in_ready;
+      load_ready_inverted = load_ready;
+      atom_valid_inverted = atom_in_valid;
+      load_valid_inverted = load_valid;
+      atom_in_valid       = atom_valid_true;
+      load_valid          = load_valid_true;
+      @(posedge clk);
+      if (atom_in_ready !== atom_ready_inverted)
+        fail($sformatf("west: atom_in_ready followed atom_in_valid %b in the same cycle", atom_valid_inverted));
+      if (load_ready !== load_ready_inverted)
+        fail($sformatf("north: load_ready followed load_valid %b in the same cycle", load_valid_inverted));
     end
   end
 
@@ -689,8 +706,12 @@ module oolong_pie_tb;
   // sampler in either simulator sees them settled at the edge.
   localparam real HOST_SKEW_NS = 0.5;
 
+  // A request follows the end of the previous access on the same cfg_clk
+  // edge, as a host clocked by cfg_clk would raise it.
+  realtime host_edge_time = -1.0;
+
   task automatic raise_request(input bit write, input logic [11:0] address, input logic [31:0] wdata);
-    @(posedge cfg_clk);
+    if ($realtime != host_edge_time) @(posedge cfg_clk);
     #(HOST_SKEW_NS);
     host_reading = !write;
     reg_req   = 1'b1;
@@ -710,6 +731,7 @@ module oolong_pie_tb;
 
   task automatic wait_ack(input logic level);
     do @(posedge cfg_clk); while (reg_ack !== level);
+    host_edge_time = $realtime;
   endtask
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -865,15 +887,17 @@ module oolong_pie_tb;
   endtask
 
   // The register writes go on while the load streams, since a load holds
-  // no write.
+  // no write. CLEAR comes last because it holds every write until the
+  // force-sum memory is cleared: it then runs during the reads, and START
+  // waits for it.
   task automatic prepare(input int set);
-    reg_write_word(REG_CONTROL, CMD_CLEAR);
     reg_write_word(REG_CONTROL, CMD_LOAD_RESTART);
     for (int i = 0; i < STORED_ATOMS; i++) begin
       load_queue.push_back(stored[i]);
       load_pending++;
     end
     apply_regs(set);
+    reg_write_word(REG_CONTROL, CMD_CLEAR);
     wait (load_pending == 0);
     check_read(REG_LOAD_PTR, 32'd0, "LOAD_PTR after 1,024 loads");
     check_read(REG_RUN, run_value, "RUN");
@@ -1051,6 +1075,40 @@ module oolong_pie_tb;
     rst_n = 1'b1;
   endtask
 
+  // With test_mode at 1 rst_n reaches the registers straight from the pin,
+  // so one edge with rst_n low resets the clk domain (Oolong-PIE Interface,
+  // section 5.3). test_mode returns to 0 after the second edge that follows
+  // the release, once the synchronizer has released too.
+  task automatic test_mode_reset();
+    logic [3:0] ports_before;
+
+    @(posedge clk);
+    #0.31;
+    test_mode = 1'b1;
+    assert_clk_reset();
+    ports_before = {atom_in_ready, load_ready, force_out_valid, unload_valid};
+
+    // Outputs hold until the reset edge
+    @(negedge clk);
+    if ({atom_in_ready, load_ready, force_out_valid, unload_valid} !== ports_before)
+      fail($sformatf("ports changed before the reset edge with test_mode at 1: atom_in_ready, load_ready, force_out_valid, unload_valid %b, were %b",
+                     {atom_in_ready, load_ready, force_out_valid, unload_valid}, ports_before));
+    release_clk_reset();
+
+    // Quiet from the reset edge, and the load port open from the next edge
+    // on, also once test_mode is back at 0
+    if ({atom_in_ready, load_ready, force_out_valid, unload_valid} !== 4'b0)
+      fail($sformatf("ports not quiet after the reset edge with test_mode at 1: atom_in_ready %b, load_ready %b, force_out_valid %b, unload_valid %b",
+                     atom_in_ready, load_ready, force_out_valid, unload_valid));
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      @(posedge clk);
+      #0.31;
+      if (load_ready !== 1'b1)
+        fail($sformatf("north: load_ready is not 1 at edge %0d after the test-mode reset, test_mode %b", edge_number, test_mode));
+      if (edge_number == 2) test_mode = 1'b0;
+    end
+  endtask
+
   task automatic assert_cfg_reset();
     @(posedge cfg_clk);
     #1.13;
@@ -1204,8 +1262,8 @@ module oolong_pie_tb;
     read_case(2);
     west_idle_valid = 1'b1;
 
-    // Field masks, unlisted addresses and command rules
-    prepare(1);
+    // Field masks, unlisted addresses and command rules, ahead of the case's
+    // own writes
     reg_write_word(REG_CUTOFF_SQ, 32'hFFFF_FFFF);
     check_read(REG_CUTOFF_SQ, 32'h0003_FFFF, "CUTOFF_SQ unlisted bits");
     reg_write_word(REG_NEAR_SHIFT, 32'hFFFF_FFF6);
@@ -1220,7 +1278,7 @@ module oolong_pie_tb;
     check_read(REG_STATUS, 32'd0, "STATUS after START with pass count 0");
     reg_write_word(REG_CONTROL, CMD_CLEAR | CMD_UNLOAD);
     check_read(REG_STATUS, STATUS_CLEAR, "STATUS just after CLEAR and UNLOAD in one write");
-    apply_regs(1);
+    prepare(1);
     check_regs_read_back(1);
 
     // Run 1: reads, a load and the second set's first write behind it
@@ -1328,8 +1386,14 @@ module oolong_pie_tb;
   // --------------------------------------------------------------------------
   // reset_clk: rst_n alone in mid-pass and mid-access
   // --------------------------------------------------------------------------
+  // Loads after the test-mode reset write stored atoms 0 to 95 again with
+  // their own records. The cluster case runs on block 3, whose atoms are
+  // kept over the reset.
+  localparam int TEST_RESET_LOADS = 96;
+
   task automatic test_reset_clk();
     int     release_cycle;
+    int     mark_results;
 
     read_case(1);
 
@@ -1354,7 +1418,6 @@ module oolong_pie_tb;
     check_read(REG_STATUS, 32'd0, "STATUS after the reset");
     check_read(REG_PASS_DONE, 32'd0, "PASS_DONE after the reset");
     check_read(REG_LOAD_PTR, 32'd0, "LOAD_PTR after the reset");
-    repeat (200) @(posedge clk);
 
     // UNLOAD performed by the clk side, reset before the acknowledge
     unload_stall = 1'b1;
@@ -1368,7 +1431,6 @@ module oolong_pie_tb;
     release_clk_reset();
     unload_stall = 1'b0;
     wait (background_done);
-    repeat (150) @(posedge clk);
     check_read(REG_STATUS, 32'd0, "STATUS after an UNLOAD cut by the reset");
 
     // START acknowledged, reset while the request is still up
@@ -1383,7 +1445,6 @@ module oolong_pie_tb;
     repeat (5) @(posedge cfg_clk);
     drop_request();
     wait_ack(1'b0);
-    repeat (150) @(posedge clk);
     check_read(REG_STATUS, 32'd0, "STATUS after a START cut by the reset");
 
     // Write issued inside the reset, then accesses in the first cfg_clk
@@ -1408,15 +1469,53 @@ module oolong_pie_tb;
     check_read(REG_RUN, 32'd0, "RUN after the second reset");
 
     // Run on the stored atoms, tables and box kept over the resets, with
-    // only the registers that the episodes changed written again, then a
-    // clean run
+    // only the registers that the episodes changed written again
     reg_write_word(REG_CUTOFF_SQ, reg_value(1, REG_CUTOFF_SQ));
     reg_write_word(REG_NEAR_SQ, reg_value(1, REG_NEAR_SQ));
     run_value = reg_value(1, REG_RUN);
     reg_write_word(REG_RUN, run_value);
     start_run(1);
-    finish_run(1);
-    prepare(1);
+
+    // A tester's reset in mid-pass: one clk edge with rst_n low and
+    // test_mode at 1. The east port is held first and then freed, so that
+    // the partial FIFOs are full and credits are being returned at the
+    // reset edge.
+    wait_mark = run_accept_base + pass_end(1, 0) / 4;
+    wait (accepted >= wait_mark);
+    east_stall = 1'b1;
+    repeat (20) @(posedge clk);
+    mark_results = results;
+    east_stall = 1'b0;
+    wait (results >= mark_results + 3);
+    test_mode_reset();
+    check_read(REG_RUN, 32'd0, "RUN after the test-mode reset");
+    check_read(REG_STATUS, 32'd0, "STATUS after the test-mode reset");
+    check_read(REG_PASS_DONE, 32'd0, "PASS_DONE after the test-mode reset");
+    check_read(REG_LOAD_PTR, 32'd0, "LOAD_PTR after the test-mode reset");
+    check_read(REG_CUTOFF_SQ, reg_value(1, REG_CUTOFF_SQ), "CUTOFF_SQ kept over the test-mode reset");
+
+    // First transfers after it: loads below the run's block, then the pass
+    // again on the kept atoms and tables after a clear, with the east port
+    // held long enough for every partial FIFO to fill, so that a tile left
+    // with a wrong credit count overruns its FIFO
+    for (int i = 0; i < TEST_RESET_LOADS; i++) begin
+      load_queue.push_back(stored[i]);
+      load_pending++;
+    end
+    reg_write_word(REG_RUN, run_value);
+    reg_write_word(REG_CONTROL, CMD_CLEAR);
+    wait (load_pending == 0);
+    check_read(REG_LOAD_PTR, TEST_RESET_LOADS, "LOAD_PTR after the loads that follow the test-mode reset");
+    wait_mark = accepted + pass_end(1, 0) / 4;
+    fork
+      begin
+        wait (accepted >= wait_mark);
+        east_stall = 1'b1;
+        repeat (60) @(posedge clk);
+        if (force_out_valid !== 1'b1) fail("east: no result waiting at the end of the stall after the test-mode reset");
+        east_stall = 1'b0;
+      end
+    join_none
     start_run(1);
     finish_run(1);
     unload_and_check(1);
