@@ -20,9 +20,14 @@ SIGNOFF_LOCK ?= /var/cache/oolong-pie/signoff.lock
 SIGNOFF_JOBS_TILE ?= 14
 SIGNOFF_JOBS_TOP  ?= 14
 
-# Each part runs whatever the one before gave, and the target fails if any
-# of them failed.
-signoff: views-tile gds-top handoff
+# The top's flow chooses the tile's views by what the build folder holds
+# when make reads it, so each level is built by a make of its own. Each
+# sign-off part runs whatever the one before gave, and the target fails if
+# any of them failed.
+signoff:
+	$(MAKE) views-tile
+	$(MAKE) gds-top
+	$(MAKE) handoff
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
 	@failed=0; \
 	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j $(SIGNOFF_JOBS_TILE) $(SIGNOFF_FLAGS) || failed=1; \
