@@ -19,7 +19,8 @@ CLOSURE_RUN      = $(CHECK_PIN) $(call CHECK_LAYOUT,4) runs/closure/paths.tcl
 # across a tile's edge.
 CLOSURE_REPORTS := tile:func:SS:max tile:func:FF:min tile:shift:SS:max tile:shift:FF:min \
                    top:func:SS:max top:func:FF:min top:shift:SS:max top:shift:FF:min \
-                   flat:func:SS:max flat:func:FF:min flat:func:SS:min flat:func:FF:max
+                   flat:func:SS:max flat:func:FF:min flat:func:SS:min flat:func:FF:max \
+                   flat:func:SS:legs flat:func:FF:legs
 
 closure-paths: flat-inputs
 	@mkdir -p $(CLOSURE_BUILD)

@@ -8,7 +8,7 @@
 #   CLOSURE_LEVEL    tile, top or flat (the top with its eight tiles)
 #   CLOSURE_CORNER   SS, TT or FF
 #   CLOSURE_MODE     func or shift
-#   CLOSURE_SIDE     max (setup) or min (hold)
+#   CLOSURE_SIDE     max (setup), min (hold) or legs (both, crossbar hops)
 #   CLOSURE_COUNT    paths to write
 #   CLOSURE_OUT      report stem: STEM.rpt and STEM.txt
 #   CLOSURE_PAIRS    optional: a sign-off path report whose paths to time
@@ -70,6 +70,47 @@ switch $level {
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Crossbar legs
+# ----------------------------------------------------------------------------
+# With side "legs" at the flat level: the worst setup and hold path of each
+# of the four hops between the five leg edges, and the capture edge that
+# times it, which names any exception that would cover the hop.
+if {$side eq "legs"} {
+  if {$level ne "flat"} { error "the legs report needs the flat level" }
+  set edges {
+    {u_tile_*/u_leg_port.xbar_out_*}
+    {u_crossbar.center_valid* u_crossbar.g_center*.u_center.*}
+    {u_crossbar.switch_valid* u_crossbar.g_leg*.u_switch.*}
+    {u_crossbar.in_valid* u_crossbar.g_leg*.u_leg.*}
+    {u_tile_*/u_leg_port.in_* u_tile_*/u_leg_port.u_gate_in.*}
+  }
+  set summary [open $stem.txt w]
+  set full [open $stem.rpt w]
+  for {set hop 0} {$hop < 4} {incr hop} {
+    set from [get_cells [lindex $edges $hop]]
+    set to   [get_cells [lindex $edges [expr {$hop + 1}]]]
+    foreach check {max min} {
+      with_output_to_variable text {
+        report_checks -path_delay $check -from $from -to $to -format full -digits 1
+      }
+      puts $full $text
+      if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+        error "no $check path from edge $hop to edge [expr {$hop + 1}]"
+      }
+      regexp -line {^Startpoint: (\S+)} $text -> start
+      regexp -line {^Endpoint: (\S+)} $text -> end
+      set required [lindex [regexp -all -inline -line {^.*data required time$} $text] 0]
+      set capture  [lindex [regexp -all -inline -line {^\s+-?[0-9.]+\s+-?[0-9.]+\s+(clock \S+ \(\S+ edge\)|max_delay|min_delay|multicycle).*$} $text] 2]
+      puts $summary [format "legs %s edge %d to %d  %-3s %8.1f  %d and %d registers  capture: %s  %s -> %s" \
+        $corner $hop [expr {$hop + 1}] $check $slack [llength $from] [llength $to] [string trim $capture] $start $end]
+    }
+  }
+  close $full
+  close $summary
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Paths
