@@ -157,8 +157,8 @@ close $file
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-# The data path runs from the line after the launch clock's network delay,
-# or from an input's external delay, to the data arrival time. An output
+# The data path runs from the report's header to the data arrival time;
+# the clock's network delay, where the report gives it, is the launch. An output
 # pin's increment is its cell's delay, an input pin's the wire's.
 set summary [open $stem.txt w]
 set paths 0
@@ -176,9 +176,12 @@ foreach block [lrange [split [string map [list "Startpoint: " "\x01"] $text] "\x
   set launch_ps 0.0
   foreach line $lines {
     if {[regexp {data arrival time} $line]} break
+    if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay} $line -> launch_ps]} {
+      set in_data 1
+      continue
+    }
     if {!$in_data} {
-      if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay} $line -> launch_ps]} { set in_data 1 }
-      if {[regexp {input external delay} $line]} { set in_data 1 }
+      if {[regexp {^-+$} $line]} { set in_data 1 }
       continue
     }
     if {![regexp {^\s*(?:\d+\s+)?(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> incr name kind]} continue
