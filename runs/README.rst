@@ -35,6 +35,8 @@ tile sign-off 3             sign-off       +27.6  0    +7.0   0         0    21,
 top sign-off, slack only    sign-off       +31.2  0    +8.4   \-        \-   242,377 die  signoff
 flat timing 2               both levels    +16.5  0    +6.2   \-        \-   \-           check-flat-timing
 top sign-off 5              sign-off       +31.2  0    +8.4   0         0    242,377 die  signoff
+tile sign-off, closing      sign-off       +27.6  0    +7.0   0         0    21,453 die   signoff
+top sign-off, closing       in drc         +31.2  0    +8.4   0         \-   242,377 die  signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records
@@ -56,4 +58,6 @@ Record                          Subject
 ``signoff.rst``                 whole sign-off runs of both levels
 ``gatesim_reset.rst``           random-start runs and the bench's reset
 ``mutants.rst``                 surviving mutants of the top and their answers
+``bench_time.rst``              the bench's running time and its cuts
+``closure.rst``                 limiting paths of the closing run, crossbar bound
 ==============================  ===================================================

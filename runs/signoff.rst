@@ -9,10 +9,12 @@ Sign-off Runs
 1 Runs
 ======
 
-Each whole run below is ``signoff run signoff/NAME.toml -j 4``, one at a
-time under the sign-off lock. The tile's run tile-3 and the top's run top-5 gave
-SIGNOFF PASS. The failing items of the latest run of each level stand in
-``signoff/pending``.
+Each whole run below is ``signoff run signoff/NAME.toml``, one at a time
+under the sign-off lock, with 4 jobs up to tile-3 and top-4 and 14 jobs
+from then on. Runs tile-4 and top-6 are those of the closing run (section
+7), made by one ``make signoff`` in a fresh clone. The failing items of the
+latest run of each level would stand in ``signoff/pending``, which is
+empty.
 
 ==========  ============================  ===============  ==========  ==================
 Run         Layout                        Verdict          Minutes     Record
@@ -26,6 +28,8 @@ top-3       routed tile views             stopped in drc   \-          top_signo
 tile-3      rebuilt tile (cd2e4f5)        PASS             90          this file
 top-4       rebuilt top (e024a0f)         stopped          \-          this file
 top-5       rebuilt top (79fff4c)         PASS             60          this file
+tile-4      closing run (3695629)         PASS             81          this file
+top-6       closing run (3695629)         in drc at stop   \-          this file
 ==========  ============================  ===============  ==========  ==================
 
 2 Top, First Run
@@ -78,7 +82,7 @@ in the second routed tile (commit 7622979), whose whole run had not
 finished when this record was written.
 
 4 Tile, Third Run
-================
+=================
 
 Both levels were rebuilt from the committed scripts on a new machine, with
 an empty build folder, at commit cd2e4f5. ``make views-tile`` took 4 min
@@ -170,10 +174,11 @@ mutants, control           86.7%, 90%
 rtl_simulation_s           37.0
 =========================  ===============
 
-6 Not Run
-=========
+6 Not Run Before the Closing Run
+=================================
 
-``make signoff`` has not been run in one call from a clean checkout. Its
+Up to this point ``make signoff`` had not been run in one call from a clean
+checkout (section 7 records the call that followed). Its
 steps were run one at a time from an empty build folder: the two flows,
 tile-3, top-5 and each target of ``make checks``. The bench's sharper reset
 check of commit dd3a076 came after both whole runs, so their bench, gatesim
@@ -182,3 +187,98 @@ and mutant items were run on the bench before it. With that check,
 level, and CI's runs at the same commit passed bench, coverage and mutants
 at both levels (top mutants 90% and 90%). The drc checks read a
 fifth of each die, drawn by the sign-off command.
+
+7 Closing Run
+=============
+
+The closing run is one call of ``make signoff`` in a fresh clone of the
+repository, with ``build/`` a link to an empty folder under
+``/var/cache``. It builds both levels and the hand-off views from the
+committed scripts, runs the sign-off command at the tile and then the top,
+each with 14 jobs, and then ``make checks``. Three calls were made on the
+new machine of 2026-12-20.
+
+==========  =======  =========================================================
+Call        Commit   Result
+==========  =======  =========================================================
+1, 12:53    98b667f  stopped in the top's clock-tree stage after 12 min: the
+                     top read the estimated tile views
+2, 13:12    3695629  both levels and the hand-off built in 16 min; the sign-off
+                     command refused ``--record`` with ``--release``, and the
+                     call was stopped in its checks
+3, 13:35    3695629  tile-4 SIGNOFF PASS in 81 min; top-6
+                     still in drc at the stop, checks not begun
+==========  =======  =========================================================
+
+In the first call the top's flow had chosen the tile's views when make read
+the makefiles, before the tile existed, and took the estimated views, whose
+timing model has no clock-tree path; its clock-tree stage stopped on that.
+``make signoff`` now builds each level in a make of its own (commit
+3695629). The second call, in a fresh clone at that commit, built the tile
+to its views and GDS in 7 min 4 s, the top to its GDS in 6 min 49 s and the
+hand-off in 2 min 19 s. Both sign-off runs then stopped at once with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``, since the call asked for ``--release`` too. The
+third call, in the same clone with ``--record`` alone, found both levels
+and the hand-off up to date and went on to the sign-off runs and the
+checks. No file of the clone changed between the calls. Both final DEFs of
+the clone are byte for byte those of the rebuild in the working folder that
+morning.
+
+The tile's run, tile-4, took 81 min from 13:35 to 14:57 with 14 jobs. Its
+longest checks were ir (4,864 s), power (4,491 s), the timing audit (about
+3,600 s) and gatesim (2,999 s).
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 269 s
+   PASS  mutants      2 of 2 items passed, 1004 s
+   PASS  drc          3 of 3 items passed, 2072 s
+   PASS  gatesim      22 of 22 items passed, 2999 s
+   PASS  ir           2 of 2 items passed, 4864 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS pie_tile: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+=======================  ============
+Figure                   tile-4
+=======================  ============
+setup_slack_func_SS_ns   0.027571
+hold_slack_func_FF_ns    0.006956
+setup_slack_shift_SS_ns  2.48217
+clock_latency_ns         0.215
+clock_skew_ns            0.025
+clock_slew_ps            28.2
+ir_drop_pct              0.247
+power_mw                 10.71
+die_area_um2             21,453.4
+drc_violations           0
+lines, branches          100%, 100%
+mutants, control         100%, 100%
+rtl_simulation_s         37.7
+=======================  ============
+
+The top's run, top-6, started at 14:58. When this record was written, at
+16:05, it had passed 26 checks, each with every item: lock, size,
+structure, design, placement, crossings, coverage, bench, grid, macros,
+equiv, rtl, parasitics, electrical, slack, corners, gatesim, power,
+mutants, routing, lvs, exceptions, clocks, constrained, sdc and ir. Its drc
+had read 334 of its 489 windows. Its reports give +31.2 ps of setup at SS
+in ``func`` (``clk``), +8.4 ps of hold at FF, 1.96% of static drop on the
+worst rail, lines and branches 100% and 100%, and 27 of 30 and 19 of 20
+mutants caught. The verdict, the levels, goals and record checks that
+follow drc, and the call's ``make checks`` after it were not reached in
+this session. The call's record of the tile was written to
+``runs/signoff.csv``; the top's rows stay those of top-5.
+
+``make checks`` was run on the working folder's layouts, whose final DEFs
+are byte for byte those of the clone, while top-6 ran. All passed:
+floorplan and scan 32 of 32, scan shift 89 of 89, reset four-state 6 of 6,
+flat timing +16.5 ps setup at SS and +6.2 ps hold at FF in both modes,
+clock insertion 525.9 ps and skew 60.2 ps, SLVT share 16.77%, IR 1.00% on
+``VDD`` and 1.25% on ``VSS``, and the hand-off views 71 of 71.
+
+Not run or not judged: the release bars (``--release``), which compare
+figures with a record written in a run of its own; the rest of top-6 and
+its call's checks; the drc checks read a fifth of each die, in windows
+that the command draws; the scan shift simulation has no delays.
