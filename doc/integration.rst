@@ -6,40 +6,63 @@
 Oolong-PIE Integration Notes
 =================================
 
-1 Deliverables
-==============
+1 Views
+=======
 
-The block is delivered as the top macro ``oolong_pie`` with the hardened
-tile ``pie_tile`` inside it. The views are built from the repository by
-make and are listed below. None of them is committed, because each is a
-product of the flow.
+The block is delivered as the top macro ``oolong_pie`` with eight copies of
+the hardened tile ``pie_tile`` inside it. ``make handoff`` writes every view
+of both levels from the final databases into one folder a level, and
+``make check-handoff`` reads them back as an integrator would (Checks,
+section 9). No view is committed, because each is a product of the
+flow. ``make signoff`` builds them before it runs the checks.
 
-=======================  =======================================  ======================
-View                     File                                     Target
-=======================  =======================================  ======================
-Top layout               ``build/oolong_pie/oolong_pie.gds``      ``make gds-top``
-Tile layout              ``build/pie_tile/views/pie_tile.gds``    ``make views-tile``
-Tile abstract            ``build/pie_tile/views/pie_tile.lef``    ``make views-tile``
-Tile timing, SS, TT, FF  ``build/pie_tile/views/pie_tile_*.lib``  ``make views-tile``
-Netlists                 ``build/<level>/final.v``                ``make route-<level>``
-Parasitics               ``build/<level>/final.spef``             ``make route-<level>``
-Constraints              ``constraints/<level>.<mode>.sdc``       committed
-Tile pin order           ``flow/pie_tile/floorplan.tcl``          committed
-=======================  =======================================  ======================
+=========================  =====================================================  =================
+View                       Files in ``build/handoff/LEVEL/``                      Written by
+=========================  =====================================================  =================
+Layout                     ``LEVEL.gds``; the top's holds the tile's layout       tile and top flow
+Abstract                   ``LEVEL.lef``                                          tile flow, hand-off
+Timing model               ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``   tile flow, hand-off
+Netlist                    ``LEVEL.v``; the top's holds eight ``pie_tile``         hand-off
+Parasitics                 ``LEVEL_ss.spef``, ``LEVEL_tt.spef``,                  hand-off
+                           ``LEVEL_ff.spef``
+Constraints                ``LEVEL_MODE_CORNER.sdc``, modes ``func`` and           hand-off
+                           ``shift``, corners ``ss``, ``tt`` and ``ff``
+Tile pin order             ``pie_tile_pins.csv``: pin, edge, layer, offset (um)    hand-off
+=========================  =====================================================  =================
 
-The tile pin order is the list ``pin_groups`` in the tile floorplan script.
+Each timing model was written in a session of the layout tool that had
+only its own corner loaded, from constraints without ``set_driving_cell``,
+so that the fast model keeps its own clock-to-output. The tile's models are
+those that its flow publishes for the top. The top's abstract shows every
+signal port on its edge and layer, the ``VDD`` and ``VSS`` pins, and
+obstructions on M1 to M7. The kit has one set of extraction rules, so the
+three parasitics files of a level hold the same extraction under each
+corner's name.
+
+The stand-alone constraints source no other file. The mode constraints of
+the repository count each port budget from the clock arrival at a
+reference register of the routed tree; the hand-off files hold that
+arrival as a number of each corner. In the layout tool each gives the same
+worst slack as the mode's own constraints within 1 ps at every corner. In
+OpenSTA they do not: it reads a reference pin otherwise, and the hand-off
+file is up to about 10 ps more pessimistic on the tile's output ports
+(Checks, section 9). The top's timing model keeps the register
+port's inputs as setup and hold arcs against ``clk``, since the model
+writer drops the max-delay bounds of the crossing.
 
 2 Clocks and Port Timing
 ========================
 
-``clk`` enters at the southwest corner pin and ``cfg_clk`` on the south
-edge. The two are asynchronous. Every external delay of the interface
-specification counts from the mean clock arrival at the block's own port
-registers, not from the clock pin. The registers of the neighbouring
-blocks that talk to these ports must therefore be clocked at the same
-latency, within the port skew below. The latencies below were measured by
-the sign-off command on the top rebuilt at commit cd2e4f5 (top sign-off,
-slack only, runs/README.rst).
+``clk`` enters on the south edge 2.2 um from the southwest corner and
+``cfg_clk`` on the south edge. The two are asynchronous. Every external
+delay of the interface specification counts from the mean clock arrival at
+the block's own port registers, not from the clock pin (Oolong-PIE
+Interface, section 2). The registers of the neighbouring blocks that talk
+to these ports must therefore be clocked at the same latency, within the
+port skew. The mean arrivals below are the sign-off command's figures
+from an ``--only`` run of 2026-12-20 on the rebuilt top, whose final DEF is
+byte for byte that of the closing run (Sign-off Runs, section 7); they
+equal those of run top-5.
 
 ========  ==========================  ==========================
 Corner    Mean ``clk`` arrival (ps)   Mean ``cfg_clk`` arrival (ps)
@@ -49,33 +72,88 @@ TT        401                         78
 FF        337                         66
 ========  ==========================  ==========================
 
-The port registers lie within 34 ps of the mean arrival at SS. A chip that
-clocks the neighbour at the pin's time instead loses the whole latency from
-its budget, and the east outputs then fail.
+The port registers lie within 34 ps of the mean arrival (the sign-off
+command's port skew). A chip that clocks the neighbour at the pin's time
+instead loses the whole latency from its budget, and the east outputs then
+fail.
 
-3 Resets
-========
+The budgets outside the block are those of the interface: 410 ps on the
+west atom stream, 450 ps on the east force stream, 360 ps on the north
+load and unload ports, 2.0 ns on the register port, and 30% of the period
+on the scan ports, each against the mean arrival of its clock. Input ports
+see a ``BUFx2`` driver and outputs a 4 fF load.
+
+3 Resets and Test Mode
+======================
 
 ``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously. Each is
-released inside the block through a two-flop synchronizer, so the first
-access after a release can be made in the next cycle and waits inside the
-block until the release has passed. ``test_mode`` bypasses both
-synchronizers to the raw pins.
+released inside the block through a two-flop synchronizer, and the ports
+show the reset from the first rising edge of their clock after the pin
+falls (Oolong-PIE Interface, section 5). An access that overlaps a reset
+is performed at most once.
 
-4 Power
-=======
+With ``test_mode`` at 1 both synchronizers are bypassed and ``rst_n`` acts
+straight from the pin: one rising edge of ``clk`` with ``rst_n`` at 0 resets
+the ``clk`` domain, as a tester applies it before capture. ``test_mode``
+may return to 0 from the second rising edge after ``rst_n`` rises
+(Oolong-PIE Interface, section 5.3). In functional use ``test_mode`` and
+``scan_en`` stay at 0.
 
-The supplies are ``VDD`` and ``VSS``. The top grid ends in M9 straps, and
-the drop analysis takes each rail's bumps 50 um apart, each as points along
-its strap under a 16 um pad. The static drop limit of 3% per rail is shared
-as 2.5% for the top and 0.5% for the tile, with each SRAM taken at 8 mW. A
-chip grid with another bump pattern must repeat the drop analysis.
-
-5 Scan
+4 Scan
 ======
 
-The block has 72 scan chains. Ports ``scan_in[8t+c]`` and ``scan_out[8t+c]``
-serve chain c of tile t. Ports 64 to 70 serve the top's ``clk`` chains and
-port 71 its ``cfg_clk`` chain. Shift runs at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. The chain lengths are those of the last layout and are
-printed by ``make check-floorplan``.
+The block has 72 scan chains, shifted at 100 MHz with ``scan_en`` and
+``test_mode`` at 1. Ports ``scan_in[8t+c]`` and ``scan_out[8t+c]`` serve
+chain c of tile t; ports 64 to 70 serve the top's ``clk`` chains and port 71
+its ``cfg_clk`` chain. ASAP7's scan flop has only an inverted output, so a
+chain inverts where its flop count is odd. The lengths below are those of
+the closing run's layouts, printed by ``make check-floorplan``.
+
+====================  =======  =========================================
+Chains                Count    Flops in each
+====================  =======  =========================================
+Tile, per tile        8        2,314 (chains 0 to 3), 2,313 (4 to 7)
+Top, ``clk``          7        1,503 (three), 1,502 (four)
+Top, ``cfg_clk``      1        35
+====================  =======  =========================================
+
+``make check-scan-shift`` shifts every chain of both levels through the
+routed netlists, without delays.
+
+5 Power
+=======
+
+The supplies are ``VDD`` and ``VSS`` at 0.63 V (SS). The top grid ends in M9
+straps, and both drop analyses take each rail's bumps 50 um apart, each as
+points along its strap under a 16 um pad: 880 points on ``VDD`` and 720 on
+``VSS``. The static drop limit of 3% per rail is split as 2.5% for the top
+and 0.5% for the tile. In the closing run the sign-off command read 1.96%
+on the top's worst rail; the same ``--only`` run gave the workload's power
+as 186 mW, of which 171 mW is the eight SRAMs' at their Liberty figures. A
+chip grid with another bump pattern must repeat the drop analysis.
+
+6 Estimates and Views of Limited Standing
+=========================================
+
+* The SRAM has a typical timing view alone. Every corner times it with that
+  view under a 10% derate, and its hold and setup at SS and FF rest on that
+  derate.
+* The project's own drop check takes each SRAM at 8 mW and spreads the
+  flow's power estimates over the instances; the sign-off command takes the
+  power of a simulated workload.
+* The SRAM has no layout in the kit, so it is a black box in the layout
+  checks; its abstract alone is checked against the grid and the routing.
+* The tile's clock tree is allowed for in the top's tree through the
+  latency of the tile's timing model.
+
+7 Not Checked
+=============
+
+* No timing with on-chip variation beyond the flat 5% derates, and none
+  with signal integrity or crosstalk.
+* The scan shift simulation has no delays.
+* The drc checks of the sign-off command read a fifth of each die, in
+  windows that it draws.
+* The hand-off constraints were compared with the mode constraints in the
+  layout tool; in OpenSTA they differ on output ports (section 1).
+* Electromigration: the kit gives no current limits.
