@@ -36,7 +36,7 @@ top sign-off, slack only    sign-off       +31.2  0    +8.4   \-        \-   242
 flat timing 2               both levels    +16.5  0    +6.2   \-        \-   \-           check-flat-timing
 top sign-off 5              sign-off       +31.2  0    +8.4   0         0    242,377 die  signoff
 tile sign-off, closing      sign-off       +27.6  0    +7.0   0         0    21,453 die   signoff
-top sign-off, closing       in drc         +31.2  0    +8.4   0         \-   242,377 die  signoff
+top sign-off, closing       sign-off       +31.2  0    +8.4   0         0    242,377 die  signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records

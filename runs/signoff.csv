@@ -2,7 +2,7 @@ name,figure,value
 oolong_pie,bench_atoms_per_cycle,0.9808
 oolong_pie,bench_cycles,2088
 oolong_pie,bench_interactions_per_cycle,7.8161
-oolong_pie,bench_sorted_atoms_per_cycle,0.6432
+oolong_pie,bench_sorted_atoms_per_cycle,0.6333
 oolong_pie,cell_area_um2,7993
 oolong_pie,core_area_um2,240252
 oolong_pie,die_area_um2,242377
@@ -11,7 +11,7 @@ oolong_pie,exceptions,15
 oolong_pie,hold_slack_ns,0.008421
 oolong_pie,max_delays_ns,17.454
 oolong_pie,period_ns,0.909
-oolong_pie,power_mw,185.476
+oolong_pie,power_mw,189.481
 oolong_pie,setup_slack_ns,0.03116
 oolong_pie,synth_cells,28117
 oolong_pie,timed_endpoints,48970

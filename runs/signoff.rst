@@ -29,7 +29,7 @@ tile-3      rebuilt tile (cd2e4f5)        PASS             90          this file
 top-4       rebuilt top (e024a0f)         stopped          \-          this file
 top-5       rebuilt top (79fff4c)         PASS             60          this file
 tile-4      closing run (3695629)         PASS             81          this file
-top-6       closing run (3695629)         in drc at stop   \-          this file
+top-6       closing run (3695629)         PASS             88          this file
 ==========  ============================  ===============  ==========  ==================
 
 2 Top, First Run
@@ -206,8 +206,8 @@ Call        Commit   Result
 2, 13:12    3695629  both levels and the hand-off built in 16 min; the sign-off
                      command refused ``--record`` with ``--release``, and the
                      call was stopped in its checks
-3, 13:35    3695629  tile-4 SIGNOFF PASS in 81 min; top-6
-                     still in drc at the stop, checks not begun
+3, 13:35    3695629  tile-4 and top-6 SIGNOFF PASS, in 81 and
+                     88 min; checks not reached at the stop
 ==========  =======  =========================================================
 
 In the first call the top's flow had chosen the tile's views when make read
@@ -258,18 +258,30 @@ mutants, control         100%, 100%
 rtl_simulation_s         37.7
 =======================  ============
 
-The top's run, top-6, started at 14:58. When this record was written, at
-16:05, it had passed 26 checks, each with every item: lock, size,
-structure, design, placement, crossings, coverage, bench, grid, macros,
-equiv, rtl, parasitics, electrical, slack, corners, gatesim, power,
-mutants, routing, lvs, exceptions, clocks, constrained, sdc and ir. Its drc
-had read 334 of its 489 windows. Its reports give +31.2 ps of setup at SS
-in ``func`` (``clk``), +8.4 ps of hold at FF, 1.96% of static drop on the
-worst rail, lines and branches 100% and 100%, and 27 of 30 and 19 of 20
-mutants caught. The verdict, the levels, goals and record checks that
-follow drc, and the call's ``make checks`` after it were not reached in
-this session. The call's record of the tile was written to
-``runs/signoff.csv``; the top's rows stay those of top-5.
+The top's run, top-6, started at 14:58 and gave SIGNOFF PASS at 16:25 with
+14 jobs; its drc was the last check to end. The call's ``make checks``,
+which follows it, was not reached before this session had to land. The
+call recorded both levels' figures in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS oolong_pie: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ============
+Figure                     top-6
+=========================  ============
+setup_slack_func_SS_ns     0.031160
+hold_slack_func_FF_ns      0.008421
+setup_slack_shift_SS_ns    0.655496
+clock_latency_ns           0.515
+clock_skew_ns              0.053
+port_skew_ns               0.034
+ir_drop_pct                1.96
+power_mw                   189.5
+die_area_um2               242,377
+drc_violations             0
+rtl_simulation_s           37.7
+=========================  ============
 
 ``make checks`` was run on the working folder's layouts, whose final DEFs
 are byte for byte those of the clone, while top-6 ran. All passed:
@@ -279,6 +291,5 @@ clock insertion 525.9 ps and skew 60.2 ps, SLVT share 16.77%, IR 1.00% on
 ``VDD`` and 1.25% on ``VSS``, and the hand-off views 71 of 71.
 
 Not run or not judged: the release bars (``--release``), which compare
-figures with a record written in a run of its own; the rest of top-6 and
-its call's checks; the drc checks read a fifth of each die, in windows
+figures with a record written in a run of its own; its call's checks; the drc checks read a fifth of each die, in windows
 that the command draws; the scan shift simulation has no delays.
