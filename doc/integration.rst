@@ -60,9 +60,8 @@ the block's own port registers, not from the clock pin (Oolong-PIE
 Interface, section 2). The registers of the neighbouring blocks that talk
 to these ports must therefore be clocked at the same latency, within the
 port skew. The mean arrivals below are the sign-off command's figures
-from an ``--only`` run of 2026-12-20 on the rebuilt top, whose final DEF is
-byte for byte that of the closing run (Sign-off Runs, section 7); they
-equal those of run top-5.
+from the release run of release 1.0 (Sign-off Runs, section 8); they equal
+those of the closing run and of run top-5.
 
 ========  ==========================  ==========================
 Corner    Mean ``clk`` arrival (ps)   Mean ``cfg_clk`` arrival (ps)

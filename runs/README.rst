@@ -37,6 +37,8 @@ flat timing 2               both levels    +16.5  0    +6.2   \-        \-   \- 
 top sign-off 5              sign-off       +31.2  0    +8.4   0         0    242,377 die  signoff
 tile sign-off, closing      sign-off       +27.6  0    +7.0   0         0    21,453 die   signoff
 top sign-off, closing       sign-off       +31.2  0    +8.4   0         0    242,377 die  signoff
+tile sign-off, release      sign-off       +27.6  0    +7.0   0         0    21,453 die   signoff
+top sign-off, release       sign-off       +31.2  0    +8.4   0         0    242,377 die  signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records
@@ -55,7 +57,8 @@ Record                          Subject
 ``top_route.rst``               global and detailed route of the top
 ``tile-route-2.rst``            second routed tile, its views and sign-off
 ``top_signoff.rst``             whole top runs 1 to 3
-``signoff.rst``                 whole sign-off runs of both levels
+``signoff.rst``                 whole sign-off runs of both levels, the
+                                closing run and the release run
 ``gatesim_reset.rst``           random-start runs and the bench's reset
 ``mutants.rst``                 surviving mutants of the top and their answers
 ``bench_time.rst``              the bench's running time and its cuts

@@ -174,7 +174,18 @@ eight ``cfg_clk`` cycles after the clear, the sorted figure ranged from
 figures came out the same at the new start because of the phase that it
 happens to have.
 
-5 Not Done
+5 Sign-off Figures
+=================
+
+The sign-off command measures ``rtl_simulation_s`` while its other jobs load
+the machine. In the closing run (Sign-off Runs, section 7) it read 37.7 s at
+the tile, with 14 jobs, against the bar of 40 s. In the release run
+(section 8) it read 22.7 s at the tile and 25.3 s at the top, also with 14
+jobs, which meets the aim of 32 s. The two runs loaded the machine
+differently at the time of the bench, so the spread between them is the
+machine's and not the bench's.
+
+6 Not Done
 ==========
 
 * ``reset_cfg`` keeps its idle windows of 200, 150 and 150 cycles. They

@@ -14,6 +14,9 @@ At each level alone they are the five worst setup paths at SS and hold
 paths at FF that the sign-off command reported in each mode, timed again by
 ``make closure-paths`` with the command's own extraction so as to split each
 path into cells and wires. Its slack came within 0.3 ps of the command's.
+The release run (section 8 of the same record) wrote timing reports of
+both levels, both modes and all three corners that are byte for byte
+those of the closing run, so the paths below are those of release 1.0 too.
 The flat paths cross a tile's edge and come from the flat timing check's
 inputs: both routed netlists, the top's extraction and the tile's own for
 each of the eight copies.

@@ -293,3 +293,80 @@ clock insertion 525.9 ps and skew 60.2 ps, SLVT share 16.77%, IR 1.00% on
 Not run or not judged: the release bars (``--release``), which compare
 figures with a record written in a run of its own; its call's checks; the drc checks read a fifth of each die, in windows
 that the command draws; the scan shift simulation has no delays.
+
+8 Release Run
+=============
+
+The release run is one call of ``make signoff SIGNOFF_FLAGS=--release`` in
+a fresh clone at commit 12d921e, tagged ``v1.0``, with ``build/`` a link to
+an empty folder under ``/var/cache``. It started at 16:47 on 2026-12-20
+and ended at 19:02 with exit status 0, after 135 min 18 s. With
+``--release`` the sign-off command applies its release bars, allows no open
+item, and compares each level's main figures with ``runs/signoff.csv``, as
+written by the closing run of section 7.
+
+==================================  =============  ===========
+Step                                Ended          Time
+==================================  =============  ===========
+tile, synthesis to views and GDS    16:52:25       5 min 6 s
+top, synthesis to GDS               16:56:57       4 min 32 s
+hand-off views, 31 files            16:58:28       1 min 31 s
+tile sign-off, 14 jobs              17:51:46       53 min 18 s
+top sign-off, 14 jobs               18:52:08       60 min 22 s
+``make checks``                     19:02:36       10 min 28 s
+==================================  =============  ===========
+
+Both final DEFs are byte for byte those of the closing run. The verdict
+lines:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pie_tile: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 3602 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS oolong_pie: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+Both reports hold ``release: true`` and no check that was not run. The
+figures are those of the closing run, apart from the bench's time, which
+the record does not compare:
+
+=========================  ============  ============
+Figure                     pie_tile      oolong_pie
+=========================  ============  ============
+setup_slack_func_SS_ns     0.027571      0.031160
+hold_slack_func_FF_ns      0.006956      0.008421
+setup_slack_shift_SS_ns    2.48217       0.655496
+clock_latency_ns           0.215         0.515
+clock_skew_ns              0.025         0.053
+port_skew_ns               0.008         0.034
+ir_drop_pct                0.247         1.957
+power_mw                   10.71         189.48
+die_area_um2               21,453.4      242,377
+drc_violations             0             0
+lines, branches            100%, 100%    100%, 100%
+mutants, control           100%, 100%    90%, 95%
+rtl_simulation_s           22.7          25.3
+=========================  ============  ============
+
+The top's clock arrival at the port registers was 400.9 ps at TT and
+336.7 ps at FF. The call's ``make checks`` passed every item:
+
+.. code-block:: text
+
+   check-floorplan    32 passed, 0 failed
+   check-scan-shift   89 passed, 0 failed
+   check-reset-x       6 passed, 0 failed
+   check-flat-timing  12 passed, 0 failed   setup.func.SS 16.5 ps, hold.func.FF 6.2 ps
+   check-clock-tree    3 passed, 0 failed   insertion 525.9 ps, skew 60.2 ps
+   check-slvt          1 passed, 0 failed   16.77 %
+   check-ir            6 passed, 0 failed   VDD 1.00%, VSS 1.25%
+   check-handoff      71 passed, 0 failed
+
+Not run or not judged: the drc checks read a fifth of each die, in windows
+that the command draws (216 windows of the tile and 2,444 of the top, 44
+and 489 of them read); no ``[[fault]]`` is listed, so the faults check had
+nothing to plant; the scan shift simulation has no delays.
