@@ -156,3 +156,71 @@ test or run that covers each.
      - Every register write is held until no run, clear or unload is
        active, and ``load_ready`` is 0 during a run.
      - ``registers`` run: UNLOAD, CLEAR and START written during a run.
+
+3 Release 1.1
+=============
+
+The change of release 1.1 (Oolong-PIE Block Specification, section 11) was
+reviewed against the routed 1.0 top before the ECO was made. Its findings
+are listed below in the same form. The model tests of E5 have been run and
+pass. The bench items and the runs of the ECO'd top belong to the sign-off
+of release 1.1 and had not been run when these rows were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clock gate hung on a spine leaf adds its delay to the new flops.
+       Release 1.0 closed at 525.9 ps insertion and 60.2 ps skew over all
+       flops, and the gated flops would sit near 580 to 606 ps, past the
+       skew limit of 100 ps and, at the top of that range, the insertion
+       limit of 595 ps.
+     - high
+     - New flops clocked ungated from the nearest spine leaf. Setup and
+       hold repaired on the new paths with the sign-off parasitics.
+     - Clock tree check over all flops of both levels. Sign-off timing of
+       the ECO'd top at SS and FF.
+   * - E2
+     - The sign-off comparison with the frozen 1.0 layout fails its
+       placement and clock_tree items, because the ECO removes dead gates
+       and adds flops.
+     - medium
+     - The except lists of the frozen table name each removed gate and
+       each added clock sink, with its reason.
+     - Sign-off frozen items of the ECO'd top.
+   * - E3
+     - A reset over one edge in test mode clears the accumulator, but an
+       unreset population-count register adds its old value at the next
+       edge, so ``NEAR_COUNT`` reads non-zero after the reset.
+     - medium
+     - Both registers of the count are reset.
+     - ``reset_clk`` run: ``NEAR_COUNT`` read straight after the one-edge
+       reset and after an ordinary reset.
+   * - E4
+     - Appending the new flops to one chain unbalances the top's ``clk``
+       chains of 1,503 and 1,502 flops, whose lengths may spread by at most
+       16 flops.
+     - medium
+     - New flops split over the shorter chains.
+     - Floorplan and scan check, and the scan shift check with the new
+       lengths.
+   * - E5
+     - A 24-bit count wraps within a run. At 2 near pairs an atom, 255
+       passes of 33,000 records give 16,830,000 pairs, past 2^24.
+     - medium
+     - 32-bit count, modulo 2^32 as the force sums.
+     - Model test of the wrap past 2^32. Every bench case compares
+       ``NEAR_COUNT`` after its runs with the model's near pairs.
+
+Two lesser points are stated in the interface specification (Oolong-PIE
+Interface, section 4.3). The request flag of a center register is its
+valid and the request kind together, so a response is never counted, and
+a count that took responses too would fail the bench comparison of E5. A
+``START`` with a pass count of 0 begins no run and leaves the count as it
+was, which the model's tests show.

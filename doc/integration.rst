@@ -126,10 +126,24 @@ The supplies are ``VDD`` and ``VSS`` at 0.63 V (SS). The top grid ends in M9
 straps, and both drop analyses take each rail's bumps 50 um apart, each as
 points along its strap under a 16 um pad: 880 points on ``VDD`` and 720 on
 ``VSS``. The static drop limit of 3% per rail is split as 2.5% for the top
-and 0.5% for the tile. In the closing run the sign-off command read 1.96%
-on the top's worst rail; the same ``--only`` run gave the workload's power
-as 186 mW, of which 171 mW is the eight SRAMs' at their Liberty figures. A
-chip grid with another bump pattern must repeat the drop analysis.
+and 0.5% for the tile. A chip grid with another bump pattern must repeat
+the drop analysis.
+
+In the release run of release 1.0, at commit 12d921e (Sign-off Runs,
+section 8), the sign-off command read 1.96% on the top's worst rail and
+gave the power of the bench's workload at TT as 189.5 mW. The table below
+splits it, from the top's sign-off report and its power per instance.
+
+===========================  ========  ===============================================
+Part                         mW        Source
+===========================  ========  ===============================================
+Eight SRAMs                  88.8      24.8 from their Liberty, plus 8 each as the
+                                       Block Specification takes them (section 9)
+Eight tiles                  85.7      10.71 each, from the tile's own sign-off in
+                                       the same run
+Top's own cells              15.0      the workload's activity, of which 3.3 is clock
+Total                        189.5
+===========================  ========  ===============================================
 
 6 Estimates and Views of Limited Standing
 =========================================
@@ -139,7 +153,8 @@ chip grid with another bump pattern must repeat the drop analysis.
   derate.
 * The project's own drop check takes each SRAM at 8 mW and spreads the
   flow's power estimates over the instances; the sign-off command takes the
-  power of a simulated workload.
+  top's own cells from a simulated workload, each tile at its own run's
+  figure and each SRAM at its Liberty figure plus 8 mW (section 5).
 * The SRAM has no layout in the kit, so it is a black box in the layout
   checks; its abstract alone is checked against the grid and the routing.
 * The tile's clock tree is allowed for in the top's tree through the

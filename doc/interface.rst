@@ -12,6 +12,8 @@ Oolong-PIE Interface
 This document gives what is seen at the ports and registers of
 ``oolong_pie``, fully enough to verify the block from. Records and
 arithmetic are those of the Oolong-PIE Block Specification, sections 2 and 3.
+Releases 1.0 and 1.1 have the same ports and differ only in the registers
+of section 4.2.
 Every stream port uses a valid and ready pair. A word is transferred on a
 rising edge of ``clk`` where both are 1. Once the block raises a valid, it
 holds the valid and the data until the transfer. The block may raise a
@@ -126,13 +128,16 @@ of the register when the access is performed.
 -------------
 
 Addresses count 32-bit words. Fields not listed read as 0 and are ignored
-on a write. Addresses not listed read as 0 and ignore writes. The registers
-are listed below.
+on a write. Addresses not listed read as 0 and ignore writes. Release 1.1
+adds ``NEAR_COUNT`` to the registers of release 1.0 and changes the value
+of ``ID``. In release 1.0, address 0x012 is not listed and reads as 0. The
+registers of both releases are listed below.
 
 =========  ==================  ======  =========  ===========================================
 Address    Name                Access  Reset      Fields
 =========  ==================  ======  =========  ===========================================
-0x000      ``ID``              RO      constant   31:0 = 0x50494501
+0x000      ``ID``              RO      constant   31:0 = 0x50494501 in 1.0,
+                                                      0x50494502 in 1.1
 0x001      ``CONTROL``         WO      \-         0 ``START``, 1 ``CLEAR``, 2 ``UNLOAD``,
                                                       3 ``LOAD_RESTART``, reads as 0
 0x002      ``STATUS``          RO      0          0 run active, 1 clear active, 2 unload
@@ -148,9 +153,12 @@ Address    Name                Access  Reset      Fields
 0x00C      ``BOX_HI_X``        RW      kept       23:0
 0x00D      ``BOX_HI_Y``        RW      kept       23:0
 0x00E      ``BOX_HI_Z``        RW      kept       23:0
-0x010      ``PASS_DONE``       RO      0          8:0 passes written back in the current
+0x010      ``PASS_DONE``       RO      0          7:0 passes written back in the current
                                                       or last run
 0x011      ``LOAD_PTR``        RO      0          9:0 load pointer
+0x012      ``NEAR_COUNT``      RO      0          31:0 near pairs taken by the crossbar
+                                                      since the ``START`` of the current or
+                                                      last run, modulo 2^32 (1.1 only)
 0x100+s    ``NARROW_s``        WO      kept       15:0 a, 31:16 b of narrow segment s (0-7)
 0x200+2s   ``NEAR_A_s``        WO      kept       23:0 a of near segment s (0-15)
 0x201+2s   ``NEAR_BC_s``       WO      kept       15:0 b, 31:16 c of near segment s
@@ -160,6 +168,29 @@ Registers marked kept are not changed by a reset. Their value after power-up
 is unknown until written. A write that sets more than one command bit
 performs only the lowest of them. ``START`` with a pass count of 0 does
 nothing.
+
+4.3 Near-Pair Count (Release 1.1)
+---------------------------------
+
+``NEAR_COUNT`` counts the near pairs of a run as they enter the crossbar.
+A pair is counted when its request word is loaded into a center in-leg
+register (edge 1 of the Block Specification, section 5.2), that is, in
+each cycle in which such a register holds a valid word of the request
+kind. Responses are never counted. Up to 8 pairs are counted in one cycle,
+and each reaches ``NEAR_COUNT`` two ``clk`` cycles after its center
+register.
+
+A ``START`` that begins a run clears the count, and a ``START`` with a pass
+count of 0 leaves it unchanged. A reset of the ``clk`` domain clears it
+(section 5). ``CLEAR``, ``UNLOAD``, ``LOAD_RESTART`` and every other write
+leave it unchanged. A pass ends only at the record flagged last, so a run
+has no bound on its pairs, and the count wraps modulo 2^32 as the force
+sums do.
+
+A read returns the count when the access is performed. Once ``STATUS``
+shows that the run has ended, ``NEAR_COUNT`` equals the near pairs of that
+run in the reference model, and it keeps that value until the next run
+or reset.
 
 5 Resets
 ========
@@ -174,7 +205,7 @@ outputs are 0 from the first rising edge of ``clk`` after ``rst_n`` falls. A
 run, a clear or an unload in progress is abandoned, and atoms and forces in
 flight are lost. The stored-atom memory keeps its contents. A force-sum word
 that was being updated may hold its old or its new value. ``RUN``,
-``STATUS``, ``PASS_DONE`` and ``LOAD_PTR`` return to 0.
+``STATUS``, ``PASS_DONE``, ``LOAD_PTR`` and ``NEAR_COUNT`` return to 0.
 
 The ``clk`` side of the register crossing is not reset by ``rst_n``. An
 access acknowledged before the reset stays acknowledged until ``reg_req``
@@ -220,7 +251,8 @@ the register crossing behaves as described there, with the rise of
 ``rst_n`` as the release. Every tile's partial port starts again with 4
 credits. A credit in flight on ``partial_credit`` at the reset edge is
 dropped, since the partial FIFOs of the reduction are emptied on that same
-edge.
+edge. Both registers of the near-pair count are reset on that edge as
+well, so a read of ``NEAR_COUNT`` after it returns 0.
 
 ``test_mode`` returns to 0 after the second rising edge of ``clk`` that
 follows the rise of ``rst_n``, where the synchronizer has released as well,
@@ -250,7 +282,19 @@ sum write-back                          the run. The unload sees every sum.
 ``START`` during a clear or unload      Held until it has finished.
 Read during a pass                      Performed at once. ``STATUS`` and
                                         ``PASS_DONE`` show the state at that
-                                        cycle.
+                                        cycle. ``NEAR_COUNT`` holds the pairs
+                                        loaded into the center registers until
+                                        two cycles before, and only grows
+                                        during the run, apart from its wrap.
+``START`` in the cycle that a request   The count is cleared at the edge that
+is counted                              performs the ``START``. Requests loaded
+                                        into the center registers from the
+                                        edge before it on count in the new
+                                        run, and earlier ones do not. In
+                                        operation the two never meet, since a
+                                        ``START`` waits for the end of the run,
+                                        which follows its last request by
+                                        more than two cycles.
 Access in the first cycle after a       Performed once the synchronized reset
 reset                                   has released (section 5).
 Two passes with the same sum bank       The first atom of the later pass waits

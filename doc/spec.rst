@@ -29,6 +29,7 @@ atoms and four for force sums. The node chip carries 24 of these blocks.
 The ports, registers and handshakes are given in the interface
 specification (Oolong-PIE Interface, sections 2 to 6). This document fixes
 the records, the arithmetic, the pass, the units and the physical plan.
+Release 1.1 adds one register to release 1.0 (section 11).
 
 2 Records
 =========
@@ -464,3 +465,39 @@ spine. The die is about 517 by 469 um, so an outer crossbar leg runs about
 250 um and the clock trunk about 300 um from the corner to the spine
 center. Top signals route on M2 to M7, and over the tiles on M6 and M7
 only.
+
+11 Releases
+===========
+
+Release 1.0 is the signed-off design at commit 12d921e. Release 1.1 adds the
+near-pair count ``NEAR_COUNT`` as a functional ECO on the routed 1.0 top.
+The tile, the records, the arithmetic and the pass are the same in both.
+The releases differ as listed below, and both register maps are given in
+the interface specification (Oolong-PIE Interface, section 4.2).
+
+=======  ============  ===================================  ==============================
+Release  ``ID``        Registers                            Layout
+=======  ============  ===================================  ==============================
+1.0      0x50494501    no ``NEAR_COUNT``                    signed off
+1.1      0x50494502    ``NEAR_COUNT`` added at 0x012        ECO on the routed 1.0 top,
+                                                            tile unchanged
+=======  ============  ===================================  ==============================
+
+The count is kept in the spine beside the crossbar center, in two
+registers on ``clk``. The first holds a 4-bit population count of the
+eight request flags of the center in-leg registers, where a flag is the
+register's valid and a request kind together. The second is a 32-bit
+accumulator that adds the first every cycle and is cleared by a ``START``
+that begins a run. The count therefore lags the center registers by two
+cycles. Both registers take the synchronized reset, so a reset over one
+edge in test mode leaves no count behind. The count is read through the
+register port's read-data register and adds no crossing.
+
+The change adds 36 flops to the top. The new flops are
+scan flops on the top's ``clk`` chains, spread over the shorter chains so
+that the chain lengths stay balanced. They are clocked without a clock
+gate from the nearest leaf of the spine tree, because a gate hung on a
+spine leaf adds its delay to their insertion and breaks the insertion and
+skew limits of section 8. Their paths are repaired for setup and hold on
+parasitics extracted from the routed layout, with every cell of 1.0 held
+in place and size.

@@ -55,9 +55,14 @@ REG_BOX_LO       = (0x008, 0x009, 0x00A)
 REG_BOX_HI       = (0x00C, 0x00D, 0x00E)
 REG_PASS_DONE    = 0x010
 REG_LOAD_PTR     = 0x011
+REG_NEAR_COUNT   = 0x012
 REG_NARROW       = 0x100
 REG_NEAR         = 0x200
-ID_VALUE         = 0x50494501
+RELEASE_ID       = {"1.0": 0x50494501, "1.1": 0x50494502}
+ID_VALUE         = RELEASE_ID["1.0"]
+
+NEAR_COUNT_BITS  = 32
+NEAR_COUNT_MASK  = (1 << NEAR_COUNT_BITS) - 1
 
 CONTROL_START        = 1 << 0
 CONTROL_CLEAR        = 1 << 1
@@ -453,11 +458,37 @@ class RunResult:
     def near(self):
         return sum(1 for pair in self.pairs if pair.kind == "near")
 
+    @property
+    def near_by_pass(self):
+        counts = [0] * len(self.pass_lengths)
+        for pair in self.pairs:
+            if pair.kind == "near":
+                counts[pair.pass_number] += 1
+        return counts
+
+    @property
+    def near_count(self):
+        return reported_near_count(self.near_by_pass)
+
     def packed_forces(self):
         return [pack_result(*result) for result in self.forces]
 
     def packed_sums(self):
         return [pack_sum(*word) for word in self.sums]
+
+
+def reported_near_count(pass_near_pairs, before=0):
+    """NEAR_COUNT once a run has ended, from the near pairs of each pass.
+
+    A START with a pass count of 0 begins no run, so the count read before
+    it stays.
+    """
+    if not pass_near_pairs:
+        return before
+    count = 0
+    for pairs in pass_near_pairs:
+        count = (count + pairs) & NEAR_COUNT_MASK
+    return count
 
 
 def split_passes(records):

@@ -6,9 +6,11 @@ import random
 
 import pytest
 
+import pie_model
 from pie_model import (Atom, run_block, split_passes, pair_test, pair_force, apply_register_writes,
                        memory_address, tile_and_slot, block_atom, tile_pair_counts, wrap32, add3,
-                       ZERO3, MEMORY_ATOMS, BLOCK_ATOMS, REG_NEAR_SHIFT, REG_NARROW_SHIFT)
+                       reported_near_count, ZERO3, MEMORY_ATOMS, BLOCK_ATOMS, REG_NEAR_SHIFT,
+                       REG_NARROW_SHIFT)
 from pie_kernel import reference_settings, BOX_LO, BOX_HI
 
 
@@ -212,3 +214,46 @@ def test_settings_outside_fields_are_refused():
                                settings.box_lo, settings.box_hi, settings.near_table, settings.narrow_table)
         with pytest.raises(ValueError):
             scale.register_writes()
+
+
+# ============================================================================
+# Near-pair count
+# ============================================================================
+def test_near_count_adds_every_pass(memory):
+    rng = random.Random(9)
+    settings = reference_settings(first_block=12, pass_count=3)
+    passes = [random_stream(rng, memory, length) for length in (150, 10, 90)]
+    result = run_block(settings, memory, passes)
+    assert len(result.near_by_pass) == 3 and result.near > 0
+    for number, near in enumerate(result.near_by_pass):
+        assert near == sum(1 for pair in result.pairs if pair.pass_number == number and pair.kind == "near")
+    assert result.near_count == result.near
+
+
+# A pass ends only at its last record, so a run's count has no bound
+WRAP_PASS_NEAR = 16_843_010
+
+
+def test_near_count_wraps_at_32_bits():
+    assert 255 * WRAP_PASS_NEAR == (1 << 32) + 254
+    assert reported_near_count([WRAP_PASS_NEAR] * 255) == 254
+    assert reported_near_count([WRAP_PASS_NEAR] * 254) == 254 * WRAP_PASS_NEAR
+    assert reported_near_count([1 << 32, 7, (1 << 33) + 1]) == 8
+
+    # 255 passes of 33,000 records at 2 near pairs an atom pass 2^24
+    assert reported_near_count([66_000] * 255) == 16_830_000 > 1 << 24
+
+
+def test_narrow_near_count_is_caught(monkeypatch):
+    monkeypatch.setattr(pie_model, "NEAR_COUNT_MASK", (1 << 24) - 1)
+    assert reported_near_count([66_000] * 255) != 16_830_000
+    monkeypatch.setattr(pie_model, "NEAR_COUNT_MASK", (1 << 33) - 1)
+    assert reported_near_count([WRAP_PASS_NEAR] * 255) != 254
+
+
+def test_zero_pass_start_keeps_near_count(memory):
+    settings = reference_settings(first_block=0, pass_count=0)
+    result = run_block(settings, memory, [])
+    assert result.near_by_pass == []
+    assert reported_near_count(result.near_by_pass, before=1234) == 1234
+    assert reported_near_count([0], before=1234) == 0

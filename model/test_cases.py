@@ -130,6 +130,16 @@ def test_expected_files_match_model(name):
         assert load(name, f"counts{suffix}.hex") == [len(writes), records, len(passes), result.kept, result.near]
 
 
+@pytest.mark.parametrize("name", list(make_cases.CASES))
+def test_counts_give_near_count(name):
+    stored, runs = decode_case(name)
+    sums = None
+    for suffix, _, settings, passes in runs:
+        result = run_block(settings, stored, passes, sums)
+        sums = result.sums
+        assert load(name, f"counts{suffix}.hex")[4] == result.near_count
+
+
 def run_of(name, suffix=""):
     stored, runs = decode_case(name)
     sums = None
