@@ -219,3 +219,4 @@ include flow/handoff.mk
 include tests/checks.mk
 include tests/ci.mk
 include runs/closure/closure.mk
+include eco/eco.mk

@@ -1,0 +1,315 @@
+# ============================================================================
+# eco_patch.tcl : netlist edits of a functional ECO on a routed database
+# ============================================================================
+# The patch file of eco/cone_patch.py is a list of the commands below. Names
+# of new cells and nets are those of the patch; base cells keep theirs.
+
+set eco_added     {}
+set eco_registers {}
+set eco_touched   {}
+set eco_released  {}
+
+proc eco_block {} { ord::get_db_block }
+
+proc eco_touch {net} {
+  if {$net ne "NULL"} { lappend ::eco_touched [$net getName] }
+}
+
+# A net of the patch: a pin of a base cell names the net it drives, a port
+# the net behind its input buffer, and a new net is made on first use
+proc eco_net {kind args} {
+  set block [eco_block]
+  switch $kind {
+    new {
+      set name [lindex $args 0]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    }
+    pin {
+      lassign $args inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { error "eco_net: no cell $inst_name in the base" }
+      set net [[$inst findITerm $pin_name] getNet]
+    }
+    port {
+      set net [[$block findBTerm [lindex $args 0]] getNet]
+    }
+  }
+  if {$net eq "NULL"} { error "eco_net: $kind $args has no net" }
+  return $net
+}
+
+# Registers become the scan flop of their size and flavour at once
+proc eco_cell {name master} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master -> size flavour]} {
+    set master SDFHx${size}_ASAP7_75t_$flavour
+    lappend ::eco_registers $name
+  }
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} { error "eco_cell: no master $master" }
+  odb::dbInst_create [eco_block] $cell $name
+  lappend ::eco_added $name
+}
+
+proc eco_connect {inst_name pin_name kind args} {
+  set net [eco_net $kind {*}$args]
+  [[[eco_block] findInst $inst_name] findITerm $pin_name] connect $net
+  eco_touch $net
+}
+
+# A base register's input moves to the patched cone; its old net is kept
+# for the sweep
+proc eco_reconnect {inst_name pin_name kind args} {
+  set term [[[eco_block] findInst $inst_name] findITerm $pin_name]
+  set old [$term getNet]
+  $term disconnect
+  lappend ::eco_released $old
+  set net [eco_net $kind {*}$args]
+  $term connect $net
+  eco_touch $net
+}
+
+proc eco_output {inst_name pin_name load_name load_pin} {
+  error "eco_output: $inst_name/$pin_name feeds base cell $load_name/$load_pin, which the patch does not cover"
+}
+
+proc eco_register {inst_name} {}
+
+# ----------------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------------
+# Cells whose outputs nobody reads any more go, back through their inputs.
+# Registers, clock gates and macros stay. Returns the removed names.
+proc eco_sweep {nets} {
+  set removed {}
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[catch {$net getName}]} continue
+    set loads 0
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG)} $master] || [[$driver getMaster] isBlock]} continue
+    set inputs {}
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend inputs [$term getNet] }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend nets {*}$inputs
+  }
+  return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Each new cell starts at the mean of the placed pins it shares nets with,
+# in a few rounds, so that cells between new cells follow their neighbours
+proc eco_seed_places {names rounds} {
+  set block [eco_block]
+  set places {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach name $names {
+      set inst [$block findInst $name]
+      set xs {}
+      set ys {}
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getITerms]] > 40} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $inst} continue
+          set other_name [$cell getName]
+          if {[dict exists $places $other_name]} {
+            lassign [dict get $places $other_name] x y
+          } elseif {[$cell isPlaced]} {
+            lassign [$cell getLocation] x y
+          } else {
+            continue
+          }
+          lappend xs $x
+          lappend ys $y
+        }
+        foreach port [$net getBTerms] {
+          lassign [$port getFirstPinLocation] found x y
+          if {$found} { lappend xs $x; lappend ys $y }
+        }
+      }
+      if {[llength $xs]} {
+        dict set places $name [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                                    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+      }
+    }
+  }
+  foreach name $names {
+    if {![dict exists $places $name]} { error "eco_seed_places: $name touches no placed cell" }
+    set inst [$block findInst $name]
+    $inst setLocation {*}[dict get $places $name]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock and scan of the new registers
+# ----------------------------------------------------------------------------
+# Whether a pin's clock comes from the clk port through buffers alone
+proc eco_ungated {term} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$term getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach port [$net getBTerms] { return [expr {[$port getName] eq "clk"}] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return 0 }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} { set term $pin }
+    }
+  }
+  return 0
+}
+
+# Every new register takes the clock leaf of the nearest base scan flop that
+# the tree clocks ungated from clk. A leaf takes a few at most, so that its
+# buffer's load and slew stay near what the tree was built for.
+set eco_leaf_share 6
+
+proc eco_clock_registers {names} {
+  set block [eco_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact $names [$inst getName]] >= 0} continue
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL"} continue
+    set net [[$clock getNet] getName]
+    if {![dict exists $leaves $net]} {
+      if {![eco_ungated $clock]} { dict set leaves $net {} ; continue }
+    } elseif {[dict get $leaves $net] eq {}} continue
+    dict lappend leaves $net [$inst getLocation]
+  }
+  set chosen {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    set distance 1e18
+    dict for {net places} $leaves {
+      if {[dict exists $chosen $net] && [llength [dict get $chosen $net]] >= $::eco_leaf_share} continue
+      foreach place $places {
+        set d [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$d < $distance} { set distance $d; set best $net }
+      }
+    }
+    if {$best eq ""} { error "eco_clock_registers: no ungated leaf for $name" }
+    [$inst findITerm CLK] connect [$block findNet $best]
+    [$inst findITerm SE] connect [eco_nearest_enable $x $y $names]
+    eco_touch [$block findNet $best]
+    dict lappend chosen $best $name
+  }
+  return $chosen
+}
+
+# The scan enable net of the nearest base scan flop, a leaf of the enable's
+# buffer tree
+proc eco_nearest_enable {x y names} {
+  set best "NULL"
+  set distance 1e18
+  foreach inst [[eco_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact $names [$inst getName]] >= 0} continue
+    lassign [$inst getLocation] fx fy
+    set d [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best [[$inst findITerm SE] getNet]
+    }
+  }
+  eco_touch $best
+  return $best
+}
+
+# The flops of a chain in order, traced back from its output port through
+# the buffers and hold cells on its links
+proc eco_chain_flops {port} {
+  set block [eco_block]
+  set net [[$block findBTerm $port] getNet]
+  set flops {}
+  for {set step 0} {$step < 100000} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $flops }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} { set net [$pin getNet] }
+      }
+    } else {
+      error "eco_chain_flops: $port passes [$inst getName]"
+    }
+    if {$net eq "NULL"} { error "eco_chain_flops: $port has an open link" }
+  }
+  error "eco_chain_flops: $port does not end"
+}
+
+# Each new register joins the shortest chain at the time, ahead of that
+# chain's flop nearest to it, but never ahead of the first or after the
+# last, so that the ports' links stay as they are
+proc eco_scan_insert {names in_ports} {
+  set block [eco_block]
+  set chains {}
+  foreach port $in_ports {
+    set port [string map {scan_in scan_out} $port]
+    dict set chains $port [eco_chain_flops $port]
+  }
+  set in_ports [dict keys $chains]
+  set lengths [lmap port $in_ports { llength [dict get $chains $port] }]
+  puts "eco: chain lengths before [join $lengths { }]"
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set shortest ""
+    foreach port $in_ports {
+      if {$shortest eq "" || [llength [dict get $chains $port]] < [llength [dict get $chains $shortest]]} {
+        set shortest $port
+      }
+    }
+    set flops [dict get $chains $shortest]
+    set best 1
+    set distance 1e18
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+      lassign [[lindex $flops $i] getLocation] fx fy
+      set d [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$d < $distance} { set distance $d; set best $i }
+    }
+    set next [lindex $flops $best]
+    set link [[$next findITerm SI] getNet]
+    [$next findITerm SI] disconnect
+    [$inst findITerm SI] connect $link
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "${name}_scan"]
+      [$inst findITerm QN] connect $output
+    }
+    [$next findITerm SI] connect $output
+    eco_touch $link
+    eco_touch $output
+    dict set chains $shortest [linsert $flops $best $inst]
+  }
+  set lengths [lmap port $in_ports { llength [dict get $chains $port] }]
+  puts "eco: chain lengths after [join $lengths { }]"
+  return $lengths
+}
