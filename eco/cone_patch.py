@@ -115,6 +115,9 @@ class Netlist:
 
     macro_outputs = {}
 
+    def driver_net(self, inst, pin):
+        return self.cells[inst][1][pin]
+
     def is_leaf(self, name, functions):
         master = self.cells[name][0]
         return master not in functions or bool(SEQUENTIAL.match(master))
@@ -171,6 +174,38 @@ def simulate(netlist, functions, seed):
     return values
 
 
+# Registers, macro pins and ports that a net depends on, named as the
+# simulation names its leaves
+def supports(netlist, functions):
+    memo = {}
+
+    def inputs_of(net):
+        inst, pin = netlist.driver[net]
+        master = netlist.cells[inst][0]
+        return [n for p, n in netlist.cells[inst][1].items() if p not in functions[master]]
+
+    def support(net):
+        stack = [(net, False)]
+        while stack:
+            top, expanded = stack.pop()
+            if top in memo:
+                continue
+            if top in netlist.inputs:
+                memo[top] = frozenset([f'port:{top}'])
+            elif top not in netlist.driver:
+                memo[top] = frozenset()
+            elif netlist.is_leaf(netlist.driver[top][0], functions):
+                memo[top] = frozenset(['%s/%s' % netlist.driver[top]])
+            elif expanded:
+                memo[top] = frozenset().union(*(memo[n] for n in inputs_of(top)))
+            else:
+                stack.append((top, True))
+                stack += [(n, False) for n in inputs_of(top) if n not in memo]
+        return memo[net]
+
+    return support
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -205,11 +240,16 @@ def main():
     lost = sorted(n for n in base_registers - new_registers if n in new.cells)
     if lost:
         sys.exit(f'cone_patch: registers lost: {lost[:5]}')
+    # A register's next state has changed where its patterns differ, or
+    # where it reads other registers and ports than before
+    base_support = supports(base, functions)
+    new_support = supports(new, functions)
     changed = []
     for name in sorted(base_registers & new_registers):
         for pin, net in new.cells[name][1].items():
             if pin in ('D', 'ENA', 'SE') and pin in base.cells[name][1]:
-                if base_values.get(base.cells[name][1][pin]) != new_values.get(net):
+                old = base.cells[name][1][pin]
+                if base_values.get(old) != new_values.get(net) or base_support(old) != new_support(net):
                     changed.append((name, pin))
 
     # A copied cone stops at any net of the routed top that carries the same
@@ -227,6 +267,8 @@ def main():
     for net in sorted(base.inputs):
         base_by_value.setdefault(base_values[net], ('port', net))
 
+    # Random patterns rarely reach a decode of many bits, so a net is taken
+    # only where it also reads the same registers and ports
     copy_cells = set(added)
     reused = {}
     work = [new.cells[name][1][pin] for name, pin in changed]
@@ -239,6 +281,9 @@ def main():
             continue
         seen.add(net)
         match = base_by_value.get(new_values[net])
+        if match is not None and match[0] != 'port':
+            if base_support(base.driver_net(*match)) != new_support(net):
+                match = None
         if match is not None:
             reused[net] = match
             continue

@@ -11,6 +11,18 @@ set eco_released  {}
 
 proc eco_block {} { ord::get_db_block }
 
+# The database keeps a bracket of a flattened name escaped, as the netlist
+# that it was read from did
+proc eco_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc eco_inst {name} {
+  set inst [[eco_block] findInst [eco_name $name]]
+  if {$inst eq "NULL"} { error "eco: no cell $name" }
+  return $inst
+}
+
 proc eco_touch {net} {
   if {$net ne "NULL"} { lappend ::eco_touched [$net getName] }
 }
@@ -27,9 +39,7 @@ proc eco_net {kind args} {
     }
     pin {
       lassign $args inst_name pin_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { error "eco_net: no cell $inst_name in the base" }
-      set net [[$inst findITerm $pin_name] getNet]
+      set net [[[eco_inst $inst_name] findITerm $pin_name] getNet]
     }
     port {
       set net [[$block findBTerm [lindex $args 0]] getNet]
@@ -43,24 +53,24 @@ proc eco_net {kind args} {
 proc eco_cell {name master} {
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master -> size flavour]} {
     set master SDFHx${size}_ASAP7_75t_$flavour
-    lappend ::eco_registers $name
+    lappend ::eco_registers [eco_name $name]
   }
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} { error "eco_cell: no master $master" }
-  odb::dbInst_create [eco_block] $cell $name
-  lappend ::eco_added $name
+  odb::dbInst_create [eco_block] $cell [eco_name $name]
+  lappend ::eco_added [eco_name $name]
 }
 
 proc eco_connect {inst_name pin_name kind args} {
   set net [eco_net $kind {*}$args]
-  [[[eco_block] findInst $inst_name] findITerm $pin_name] connect $net
+  [[eco_inst $inst_name] findITerm $pin_name] connect $net
   eco_touch $net
 }
 
 # A base register's input moves to the patched cone; its old net is kept
 # for the sweep
 proc eco_reconnect {inst_name pin_name kind args} {
-  set term [[[eco_block] findInst $inst_name] findITerm $pin_name]
+  set term [[eco_inst $inst_name] findITerm $pin_name]
   set old [$term getNet]
   $term disconnect
   lappend ::eco_released $old
@@ -265,9 +275,14 @@ proc eco_chain_flops {port} {
   error "eco_chain_flops: $port does not end"
 }
 
-# Each new register joins the shortest chain at the time, ahead of that
-# chain's flop nearest to it, but never ahead of the first or after the
-# last, so that the ports' links stay as they are
+# Each new register joins a chain ahead of the chain's flop nearest to it,
+# never ahead of the first, so that the port links stay as they are. Only
+# chains within eco_chain_spread flops of the shortest may take it, so the
+# chains stay balanced, and a flop clocked ungated, as the new ones are, is
+# preferred as the next in the chain, to keep the shift path's skew small.
+set eco_chain_spread 8
+set eco_gated_penalty 50000
+
 proc eco_scan_insert {names in_ports} {
   set block [eco_block]
   set chains {}
@@ -275,26 +290,32 @@ proc eco_scan_insert {names in_ports} {
     set port [string map {scan_in scan_out} $port]
     dict set chains $port [eco_chain_flops $port]
   }
-  set in_ports [dict keys $chains]
-  set lengths [lmap port $in_ports { llength [dict get $chains $port] }]
-  puts "eco: chain lengths before [join $lengths { }]"
+  set ports [dict keys $chains]
+  puts "eco: chain lengths before [join [lmap port $ports { llength [dict get $chains $port] }] { }]"
+
+  set ungated {}
   foreach name $names {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    set shortest ""
-    foreach port $in_ports {
-      if {$shortest eq "" || [llength [dict get $chains $port]] < [llength [dict get $chains $shortest]]} {
-        set shortest $port
+    set shortest [tcl::mathfunc::min {*}[lmap port $ports { llength [dict get $chains $port] }]]
+    set best_port ""
+    set best 0
+    set distance 1e18
+    foreach port $ports {
+      set flops [dict get $chains $port]
+      if {[llength $flops] >= $shortest + $::eco_chain_spread} continue
+      for {set i 1} {$i < [llength $flops]} {incr i} {
+        set flop [lindex $flops $i]
+        lassign [$flop getLocation] fx fy
+        set d [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$d >= $distance} continue
+        set key [$flop getName]
+        if {![dict exists $ungated $key]} { dict set ungated $key [eco_ungated [$flop findITerm CLK]] }
+        if {![dict get $ungated $key]} { set d [expr {$d + $::eco_gated_penalty}] }
+        if {$d < $distance} { set distance $d; set best_port $port; set best $i }
       }
     }
-    set flops [dict get $chains $shortest]
-    set best 1
-    set distance 1e18
-    for {set i 1} {$i < [llength $flops]} {incr i} {
-      lassign [[lindex $flops $i] getLocation] fx fy
-      set d [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$d < $distance} { set distance $d; set best $i }
-    }
+    set flops [dict get $chains $best_port]
     set next [lindex $flops $best]
     set link [[$next findITerm SI] getNet]
     [$next findITerm SI] disconnect
@@ -307,9 +328,9 @@ proc eco_scan_insert {names in_ports} {
     [$next findITerm SI] connect $output
     eco_touch $link
     eco_touch $output
-    dict set chains $shortest [linsert $flops $best $inst]
+    dict set chains $best_port [linsert $flops $best $inst]
   }
-  set lengths [lmap port $in_ports { llength [dict get $chains $port] }]
+  set lengths [lmap port $ports { llength [dict get $chains $port] }]
   puts "eco: chain lengths after [join $lengths { }]"
   return $lengths
 }

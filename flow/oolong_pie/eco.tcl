@@ -189,8 +189,13 @@ global_connect
 check_placement
 save_stage $eco_build final
 
+set added [eco_new_cells]
+set out [open $eco_build/added.txt w]
+puts $out [join [lsort $added] \n]
+close $out
+
 set report [open $eco_build/eco.rpt w]
-puts $report "cells added       [llength [eco_new_cells]]"
+puts $report "cells added       [llength $added]"
 puts $report "cells removed     [llength $removed]"
 puts $report "nets routed again $rerouted"
 puts $report "router violations [detailed_route_num_drvs]"
