@@ -43,10 +43,30 @@ The stand-alone constraints source no other file. The mode constraints of
 the repository count each port budget from the clock arrival at a
 reference register of the routed tree; the hand-off files hold that
 arrival as a number of each corner. In the layout tool each gives the same
-worst slack as the mode's own constraints within 1 ps at every corner. In
-OpenSTA they do not: it reads a reference pin otherwise, and the hand-off
-file is up to about 10 ps more pessimistic on the tile's output ports
-(Checks, section 9). The top's timing model keeps the register
+worst slack as the mode's own constraints within 1 ps at every corner
+(Checks, section 9).
+
+OpenSTA reads the hand-off files as the layout tool does, within 0.4 ps on
+every tile port but ``scan_out[7]``, whose output buffer the two delay
+calculators time 1.3 ps apart. It reads the mode constraints otherwise.
+For an output delay it takes the reference register's clock arrival on the
+data path's own side, late for setup and early for hold, and credits no
+reconvergence pessimism, so the tile's output ports read 13 to 27 ps more
+optimistic at SS. The layout tool times the reference as the capturing
+clock that it stands for, as OpenSTA itself does for a register path into
+the same register, and that reading is the right one. The hand-off files
+are therefore the constraints to give OpenSTA. These figures come from the
+release 1.0 databases (release run at commit 12d921e), timed in OpenSTA
+3.1.0 and in the layout tool with the check's own script, on
+``xbar_out_data[67]`` and the other tile outputs at SS, TT and FF.
+
+In shift mode OpenSTA disables the clock gates' rising arc once
+``scan_en`` is held at 1, so every register behind a gate is unclocked and
+the tile's broadcast, partial, crossbar and scan ports have no timed path
+there, under either set of constraints. The layout tool times them. This
+was seen at SS on one gate of the tile.
+
+The top's timing model keeps the register
 port's inputs as setup and hold arcs against ``clk``, since the model
 writer drops the max-delay bounds of the crossing.
 
@@ -168,6 +188,7 @@ Total                        189.5
 * The scan shift simulation has no delays.
 * The drc checks of the sign-off command read a fifth of each die, in
   windows that it draws.
-* The hand-off constraints were compared with the mode constraints in the
-  layout tool; in OpenSTA they differ on output ports (section 1).
+* In OpenSTA the mode constraints give output ports optimistic slack
+  (section 1), so OpenSTA is given the hand-off constraints. In shift mode
+  OpenSTA leaves the registers behind clock gates unclocked (section 1).
 * Electromigration: the kit gives no current limits.
