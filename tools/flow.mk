@@ -55,13 +55,19 @@ SIGNOFF_RUN   = $(PIN) flock $(SIGNOFF_LOCK) $(SIGNOFF) run
 # over and are not believed. Only exit status 0 is a proof, and 1
 # (EQ_DIFFERENT) is a difference found.
 # $(1) job folder, $(2) top, $(3) scan outputs, $(4) sources or netlist;
-# EQ_HINTS takes the synthesis folder as $(2), EQ_VERDICT the job's output
+# EQ_REFERENCE takes boxed modules as $(5) and macro libraries as $(6),
+# EQ_HINTS the synthesis folder as $(2), EQ_VERDICT the job's output
+# The stages of a synthesis with boxed modules instance them without a
+# definition, and eqcheck then leaves out every hint, so EQ_HINTS given a
+# third word (boxes) appends the reference's box file to each stage.
 EQCHECK      ?= eqcheck
 EQ_LIB        = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-EQ_REFERENCE  = $(PIN) $(GATESYN) ref --threads $(THREADS) --top $(2) --lib $(EQ_LIB) --remove-port $(3) \
+EQ_REFERENCE  = $(PIN) $(GATESYN) ref --threads $(THREADS) --top $(2) $(addprefix --lib ,$(EQ_LIB) $(6)) \
+                $(addprefix --blackbox ,$(5)) --remove-port $(3) \
                 -o $(1)/eq/ref.v --findings $(1)/eq/ref.found $(4)
 EQ_NETLIST    = python3 tools/drop_ports.py $(4) $(1)/eq/net.v $(3)
-EQ_HINTS      = rm -rf $(1)/eq/stages && cp -r $(2)/stages $(1)/eq/stages
+EQ_HINTS      = rm -rf $(1)/eq/stages && cp -r $(2)/stages $(1)/eq/stages \
+                $(if $(3),&& for stage in $(1)/eq/stages/*.v; do cat $(1)/eq/ref.v.boxes >> $$stage; done)
 EQ_JOB        = tools/$(1).eqcheck.yaml
 EQ_RESULT    := eq/eqcheck.json
 EQ_CHECK      = (cd -P $(1) && $(PIN) $(EQCHECK) --config $(CURDIR)/$(call EQ_JOB,$(2)))
