@@ -190,10 +190,12 @@ proc eco_ungated {term} {
   return 0
 }
 
-# Every new register takes the clock leaf of the nearest base scan flop that
-# the tree clocks ungated from clk. A leaf takes a few at most, so that its
-# buffer's load and slew stay near what the tree was built for.
-set eco_leaf_share 6
+# The new registers are grouped by the clock leaf of the nearest base scan
+# flop that the tree clocks ungated from clk, a few to a group. Each group
+# gets a leaf buffer of its own, of the same cell as that leaf's and hung
+# on the same branch, so that it arrives with its neighbours. Loading the
+# base leaves instead broke the 60 ps clock slew limit on 33 pins.
+set eco_leaf_share 8
 
 proc eco_clock_registers {names} {
   set block [eco_block]
@@ -209,26 +211,53 @@ proc eco_clock_registers {names} {
     } elseif {[dict get $leaves $net] eq {}} continue
     dict lappend leaves $net [$inst getLocation]
   }
-  set chosen {}
+
+  set groups {}
   foreach name $names {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     set best ""
     set distance 1e18
     dict for {net places} $leaves {
-      if {[dict exists $chosen $net] && [llength [dict get $chosen $net]] >= $::eco_leaf_share} continue
+      if {[dict exists $groups $net] && [llength [dict get $groups $net]] >= $::eco_leaf_share} continue
       foreach place $places {
         set d [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
         if {$d < $distance} { set distance $d; set best $net }
       }
     }
     if {$best eq ""} { error "eco_clock_registers: no ungated leaf for $name" }
-    [$inst findITerm CLK] connect [$block findNet $best]
     [$inst findITerm SE] connect [eco_nearest_enable $x $y $names]
-    eco_touch [$block findNet $best]
-    dict lappend chosen $best $name
+    dict lappend groups $best $name
   }
-  return $chosen
+
+  set index 0
+  dict for {leaf members} $groups {
+    set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+    set branch [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_$index"]
+    set net [odb::dbNet_create $block "eco_clock_${index}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach name $members {
+      set inst [$block findInst $name]
+      [$inst findITerm CLK] connect $net
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_added [$buffer getName]
+    eco_touch $branch
+    eco_touch $net
+    puts "eco: [$buffer getName] ([[$driver getMaster] getName]) on [$branch getName] beside $leaf takes [llength $members] new registers"
+    incr index
+  }
+  return $groups
 }
 
 # The scan enable net of the nearest base scan flop, a leaf of the enable's

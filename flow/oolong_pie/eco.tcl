@@ -52,10 +52,7 @@ puts $out [join [lsort $removed] \n]
 close $out
 
 eco_seed_places $eco_added 6
-set leaves [eco_clock_registers $eco_registers]
-dict for {leaf names} $leaves {
-  puts "eco: clock leaf $leaf takes [llength $names] new registers"
-}
+eco_clock_registers $eco_registers
 lassign [top_scan_ports 64 $clk_chains] clk_in clk_out
 eco_scan_insert $eco_registers $clk_in
 
