@@ -211,6 +211,7 @@ tool-versions:
 # ============================================================================
 include tools/top.mk
 include flow/oolong_pie.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 # ============================================================================
@@ -219,4 +220,3 @@ include flow/handoff.mk
 include tests/checks.mk
 include tests/ci.mk
 include runs/closure/closure.mk
-include eco/eco.mk

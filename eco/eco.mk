@@ -2,7 +2,7 @@
 # eco.mk : release 1.1 functional ECO on the routed 1.0 top
 # ============================================================================
 
-.PHONY: eco-sources synth-eco patch-eco route-eco gds-eco eco
+.PHONY: eco-sources synth-eco patch-eco route-eco gds-eco eco check-eco-base
 
 ECO_SOURCES := build/eco
 ECO_BUILD   := build/oolong_pie_eco
@@ -14,6 +14,13 @@ patch-eco: $(ECO_BUILD)/patch.tcl
 route-eco: $(ECO_BUILD)/final.odb
 gds-eco: $(ECO_BUILD)/oolong_pie.gds
 eco: gds-eco
+
+# ----------------------------------------------------------------------------
+# Base
+# ----------------------------------------------------------------------------
+# The rebuilt 1.0 layouts must be those of release 1.0, byte for byte
+check-eco-base:
+	@sha256sum --check --strict eco/base.sha256
 
 # ----------------------------------------------------------------------------
 # Patched copies of the RTL and the testbench
@@ -34,6 +41,13 @@ $(ECO_SOURCES)/sources.stamp: $(ECO_SOURCES)/inputs.stamp
 
 ECO_RTL = $(ECO_SOURCES)/rtl/pie_pkg.sv \
           $(filter-out $(ECO_SOURCES)/rtl/pie_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
+
+# The release 1.1 sources as the design file names them: the released files
+# that the patch leaves alone, and the patched copies of the rest
+ECO_CHANGED := oolong_pie.sv pie_crossbar.sv pie_reg_port.sv pie_near_counter.sv
+ECO_TOP_RTL := rtl/pie_pkg.sv \
+               $(filter-out rtl/pie_pkg.sv $(addprefix rtl/,$(ECO_CHANGED)),$(sort $(wildcard rtl/*.sv))) \
+               $(addprefix $(ECO_SOURCES)/rtl/,$(ECO_CHANGED))
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -82,12 +96,22 @@ $(ECO_BUILD)/final.stamp: $(TOP_BUILD)/final.odb $(ECO_BUILD)/patch.tcl flow/ool
                           flow/lib/eco_patch.tcl $(TOP_SETUP) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(call TOP_LAYOUT,$(ECO_BUILD)/eco))
 
+# The top's views of the tile go along, for the scripts that read the ECO'd
+# top as a build of its own
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	rm -rf $(ECO_BUILD)/views && cp -r $(TOP_BUILD)/views $(ECO_BUILD)/views
 	$(ECO_ENV) $(call TOP_LAYOUT,$(ECO_BUILD)/eco) flow/oolong_pie/eco.tcl \
 	  > /dev/null || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
 	@cat $(ECO_BUILD)/eco.rpt
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/final.odb ;
+
+# Static drop of the ECO'd top, as the top's own analysis
+$(ECO_BUILD)/ir_final.rpt: $(ECO_BUILD)/final.odb flow/oolong_pie/ir.tcl
+	FLOW_STAGE=final FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(TOP_THREADS) \
+	  $(call TOP_LAYOUT,$(ECO_BUILD)/ir_final) flow/oolong_pie/ir.tcl \
+	  > /dev/null || { tail -20 $(ECO_BUILD)/ir_final.log; exit 1; }
+	@cat $@
 
 $(ECO_BUILD)/oolong_pie.gds: $(ECO_BUILD)/final.odb tools/top_gds.py $(TOP_BUILD)/gds.stamp
 	$(call TOP_GDS,$(ECO_BUILD)/final.def,$(TOP_LEFS),$(TOP_CELL_GDS),$(TOP_EMPTY),$@) \
@@ -107,17 +131,18 @@ ECO_EQ_FAULT   := $(EQ_BUILD)/eco_fault
 ECO_EQ_JOB     := $(TOP)_eco
 ECO_EQ_MACROS  := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 ECO_EQ_CASE    := $(EQ_CASES)/near_count_input.tcl
-ECO_EQ_SOURCES := $(ECO_SOURCES)/sources.stamp $(call EQ_JOB,$(ECO_EQ_JOB)) tools/drop_ports.py
+ECO_EQ_SOURCES := $(filter rtl/%,$(ECO_TOP_RTL)) $(ECO_SOURCES)/sources.stamp $(call EQ_JOB,$(ECO_EQ_JOB)) \
+                  tools/drop_ports.py
 
 equiv-eco: $(ECO_EQ)/$(EQ_RESULT)
 
 # $(1) job folder, $(2) netlist
 define eco_equiv_inputs
 @rm -rf $(1)/eq && mkdir -p $(1)/eq
-$(call EQ_REFERENCE,$(1),$(TOP),scan_out,$(ECO_RTL),$(TILE),$(ECO_EQ_MACROS)) > $(1)/reference.log 2>&1 \
+$(call EQ_REFERENCE,$(1),$(TOP),scan_out,$(ECO_TOP_RTL),$(TILE),$(ECO_EQ_MACROS)) > $(1)/reference.log 2>&1 \
   || { tail -5 $(1)/reference.log; exit 1; }
 $(call EQ_NETLIST,$(1),$(TOP),scan_out,$(2))
-$(call EQ_HINTS,$(1),$(ECO_BUILD))
+$(call EQ_HINTS,$(1),$(ECO_BUILD),boxes)
 endef
 
 # Taps and fill have no function and leave the netlist
@@ -160,3 +185,17 @@ test-equiv-eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v $(ECO_EQ_SOURCES) fl
 frozen-eco: $(ECO_BUILD)/final.odb eco/frozen_table.py
 	python3 eco/frozen_table.py --removed $(ECO_BUILD)/removed.txt --start $(TOP_BUILD)/final.def \
 	  --out signoff/oolong_pie_eco.frozen.toml
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The ECO'd top with its added cells marked, whole and around the spine's
+# centre, committed under doc/
+.PHONY: picture-eco
+picture-eco: $(ECO_BUILD)/final.odb flow/lib/eco_picture.tcl
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_ADDED=$(ECO_BUILD)/added.txt \
+	  PICTURE_LEFS=$(TOP_BUILD)/views/pie_tile.lef PICTURE_FILE=doc/layout_eco.png PICTURE_RESOLUTION=0.5 \
+	  PICTURE_CLOSE_FILE=doc/layout_eco_spine.png PICTURE_CLOSE_RESOLUTION=0.08 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/lib/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+	@grep '^eco_picture' $(ECO_BUILD)/picture.log

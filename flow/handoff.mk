@@ -23,8 +23,10 @@ $(HANDOFF)/%: THREADS = $(HANDOFF_THREADS)
 # These are targets of the flows, which the hand-off never runs. A stamp of
 # their sums stands for them, so that a new layout redoes what it feeds and
 # a missing one stops the hand-off.
-HANDOFF_FINAL.pie_tile   := build/pie_tile/final.odb
-HANDOFF_FINAL.oolong_pie := build/oolong_pie/final.odb
+HANDOFF_BUILD.pie_tile   := build/pie_tile
+HANDOFF_BUILD.oolong_pie := $(ECO_BUILD)
+HANDOFF_FINAL.pie_tile   := $(HANDOFF_BUILD.pie_tile)/final.odb
+HANDOFF_FINAL.oolong_pie := $(HANDOFF_BUILD.oolong_pie)/final.odb
 HANDOFF_RULES            := $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_SETUP.pie_tile   := flow/pie_tile/setup.tcl flow/lib/views.tcl flow/lib/stages.tcl
 HANDOFF_SETUP.oolong_pie := flow/oolong_pie/setup.tcl flow/lib/views.tcl flow/lib/stages.tcl flow/lib/checks.tcl
@@ -46,7 +48,7 @@ $(eval $(call handoff_copy,pie_tile/pie_tile.lef,build/pie_tile/views/pie_tile.l
 $(eval $(call handoff_copy,pie_tile/pie_tile_ss.lib,build/pie_tile/views/pie_tile_ss.lib))
 $(eval $(call handoff_copy,pie_tile/pie_tile_tt.lib,build/pie_tile/views/pie_tile_tt.lib))
 $(eval $(call handoff_copy,pie_tile/pie_tile_ff.lib,build/pie_tile/views/pie_tile_ff.lib))
-$(eval $(call handoff_copy,oolong_pie/oolong_pie.gds,build/oolong_pie/oolong_pie.gds))
+$(eval $(call handoff_copy,oolong_pie/oolong_pie.gds,$(HANDOFF_BUILD.oolong_pie)/oolong_pie.gds))
 
 # ----------------------------------------------------------------------------
 # Netlist and parasitics of each level
@@ -91,7 +93,7 @@ $(HANDOFF_WORK)/oolong_pie.lef.stamp: flow/handoff/abstract.tcl $(HANDOFF_SETUP.
 
 $(HANDOFF)/oolong_pie/oolong_pie.lef: $(HANDOFF_WORK)/oolong_pie.lef.stamp
 	@mkdir -p $(@D)
-	FLOW_BUILD=build/oolong_pie FLOW_THREADS=$(THREADS) FLOW_WORK=$(HANDOFF_WORK) FLOW_LEF=$@ \
+	FLOW_BUILD=$(HANDOFF_BUILD.oolong_pie) FLOW_THREADS=$(THREADS) FLOW_WORK=$(HANDOFF_WORK) FLOW_LEF=$@ \
 	  $(call LAYOUT,$(HANDOFF_WORK)/oolong_pie.lef) flow/handoff/abstract.tcl \
 	  > /dev/null || { tail -20 $(HANDOFF_WORK)/oolong_pie.lef.log; exit 1; }
 
@@ -101,7 +103,7 @@ $(HANDOFF_WORK)/oolong_pie_$(1).lib.stamp: $(HANDOFF)/oolong_pie/oolong_pie_$(1)
 	$$(call stamp,$(HANDOFF_FINAL.oolong_pie) $$(filter-out FORCE,$$^),$$(LAYOUT))
 
 $(HANDOFF)/oolong_pie/oolong_pie_$(1).lib: $(HANDOFF_WORK)/oolong_pie_$(1).lib.stamp
-	FLOW_LEVEL=oolong_pie FLOW_BUILD=build/oolong_pie FLOW_THREADS=$$(THREADS) FLOW_HANDOFF=$(HANDOFF) \
+	FLOW_LEVEL=oolong_pie FLOW_BUILD=$(HANDOFF_BUILD.oolong_pie) FLOW_THREADS=$$(THREADS) FLOW_HANDOFF=$(HANDOFF) \
 	  FLOW_CORNER=$(call handoff_upper,$(1)) $$(call LAYOUT,$(HANDOFF_WORK)/oolong_pie_$(1).lib) \
 	  flow/handoff/liberty.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/oolong_pie_$(1).lib.log; exit 1; }
 endef
@@ -119,7 +121,7 @@ $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc.stamp: $(HANDOFF)/$(1)/$(1)_$(3).spef constra
 	$$(call stamp,$(HANDOFF_FINAL.$(1)) $$(filter-out FORCE,$$^),$$(LAYOUT))
 
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc.stamp
-	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_THREADS=$$(THREADS) FLOW_HANDOFF=$(HANDOFF) \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(HANDOFF_BUILD.$(1)) FLOW_THREADS=$$(THREADS) FLOW_HANDOFF=$(HANDOFF) \
 	  FLOW_CORNER=$(call handoff_upper,$(3)) FLOW_MODE=$(2) $$(call LAYOUT,$(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc) \
 	  flow/handoff/constraints.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc.log; exit 1; }
 endef

@@ -36,9 +36,10 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 # Function: model, bench, coverage and mutants at both levels
 # ----------------------------------------------------------------------------
+# The top is release 1.1's: 1.0's RTL and bench with the ECO's patches
 function_top() {
   step model 10 "python3 -m pytest -q -p no:cacheprovider model"
-  signoff_step ci_top 90 signoff/oolong_pie.toml "--only lock,design,bench,coverage,mutants -j 5"
+  signoff_step ci_top 90 signoff/oolong_pie_eco.toml "--only lock,design,bench,coverage,mutants -j 5"
 }
 
 function_tile() {
@@ -55,17 +56,22 @@ layout() {
   signoff_step early_tile 30 signoff/pie_tile.toml "--early build/pie_tile/place.def"
   step flow_top 40 "make ci-flow-top"
   signoff_step early_top 30 signoff/oolong_pie.toml "--early build/oolong_pie/place.def"
-  step floorplan_check 10 "make check-floorplan"
-  step floorplan_check_faults 20 "make test-check-floorplan"
+  step synth_eco 10 "make synth-eco"
+  signoff_step early_eco 30 signoff/oolong_pie_eco.toml "--early build/oolong_pie_eco/synth.v"
+  step floorplan_check 10 "make check-floorplan FLOORPLAN_TOP_DEF=build/oolong_pie/place.def"
+  step floorplan_check_faults 20 "make test-check-floorplan FLOORPLAN_TOP_DEF=build/oolong_pie/place.def"
   step reset_check 10 "make check-reset-x test-check-reset-x"
 }
+
+# The patched copies come first, since two tracks read them
+step eco_sources 5 "make eco-sources" > "$out/eco_sources.out"
 
 function_top > "$out/function_top.out" &
 function_tile > "$out/function_tile.out" &
 layout > "$out/layout.out" &
 wait
 
-cat "$out/function_top.out" "$out/function_tile.out" "$out/layout.out"
+cat "$out/eco_sources.out" "$out/function_top.out" "$out/function_tile.out" "$out/layout.out"
 
 # ----------------------------------------------------------------------------
 # Summary
