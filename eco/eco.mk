@@ -189,13 +189,13 @@ frozen-eco: $(ECO_BUILD)/final.odb eco/frozen_table.py
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-# The ECO'd top with its added cells marked, whole and around the spine's
-# centre, committed under doc/
+# The ECO'd top with its added cells in red and the removed ones in blue,
+# whole and around the new registers, committed under doc/
+ECO_PICTURE = $(PYTHON_EXE) eco/eco_picture.py --def $(ECO_BUILD)/final.def --base $(TOP_BUILD)/final.def \
+              --added $(ECO_BUILD)/added.txt --removed $(ECO_BUILD)/removed.txt \
+              $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(TOP_LEFS)))
+
 .PHONY: picture-eco
-picture-eco: $(ECO_BUILD)/final.odb flow/lib/eco_picture.tcl
-	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_ADDED=$(ECO_BUILD)/added.txt \
-	  PICTURE_LEFS=$(TOP_BUILD)/views/pie_tile.lef PICTURE_FILE=doc/layout_eco.png PICTURE_RESOLUTION=0.5 \
-	  PICTURE_CLOSE_FILE=doc/layout_eco_spine.png PICTURE_CLOSE_RESOLUTION=0.08 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/lib/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
-	@grep '^eco_picture' $(ECO_BUILD)/picture.log
+picture-eco: $(ECO_BUILD)/final.odb eco/eco_picture.py
+	$(ECO_PICTURE) --pixel 0.5 --out doc/layout_eco.png
+	$(ECO_PICTURE) --pixel 0.1 --window 60,180,200,260 --out doc/layout_eco_spine.png
