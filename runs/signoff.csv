@@ -16,6 +16,23 @@ oolong_pie,setup_slack_ns,0.03116
 oolong_pie,synth_cells,28117
 oolong_pie,timed_endpoints,48970
 oolong_pie,wire_length_um,1.10335e+06
+oolong_pie_eco,bench_atoms_per_cycle,0.9808
+oolong_pie_eco,bench_cycles,2088
+oolong_pie_eco,bench_interactions_per_cycle,7.8161
+oolong_pie_eco,bench_sorted_atoms_per_cycle,0.6333
+oolong_pie_eco,cell_area_um2,8018.08
+oolong_pie_eco,core_area_um2,240252
+oolong_pie_eco,die_area_um2,242377
+oolong_pie_eco,excepted_endpoints,2724
+oolong_pie_eco,exceptions,15
+oolong_pie_eco,hold_slack_ns,0.008073
+oolong_pie_eco,max_delays_ns,17.454
+oolong_pie_eco,period_ns,0.909
+oolong_pie_eco,power_mw,189.447
+oolong_pie_eco,setup_slack_ns,0.018716
+oolong_pie_eco,synth_cells,28716
+oolong_pie_eco,timed_endpoints,49126
+oolong_pie_eco,wire_length_um,1.11418e+06
 pie_tile,bench_atoms_per_cycle,0.9808
 pie_tile,bench_cycles,2088
 pie_tile,bench_interactions_per_cycle,7.8161
