@@ -182,23 +182,25 @@ of release 1.1 and had not been run when these rows were written.
        skew limit of 100 ps and, at the top of that range, the insertion
        limit of 595 ps.
      - high
-     - New flops clocked ungated from the nearest spine leaf. Setup and
-       hold repaired on the new paths with the sign-off parasitics.
+     - New flops clocked ungated from the spine tree, on leaf buffers of
+       their own that hang on the branch of the nearest leaf, since loading
+       that leaf itself broke the clock slew limit. Setup and hold repaired
+       on the new paths on parasitics extracted from the routed layout.
      - Clock tree check over all flops of both levels. Sign-off timing of
        the ECO'd top at SS and FF.
    * - E2
      - The sign-off comparison with the frozen 1.0 layout fails its
        placement and clock_tree items, because the ECO removes dead gates
        and adds flops.
-     - medium
-     - The except lists of the frozen table name each removed gate and
-       each added clock sink, with its reason.
+     - high
+     - The except list of the frozen table names each removed gate, the
+       added clock sinks and their leaf buffers, with the reason.
      - Sign-off frozen items of the ECO'd top.
    * - E3
      - A reset over one edge in test mode clears the accumulator, but an
        unreset population-count register adds its old value at the next
        edge, so ``NEAR_COUNT`` reads non-zero after the reset.
-     - medium
+     - high
      - Both registers of the count are reset.
      - ``reset_clk`` run: ``NEAR_COUNT`` read straight after the one-edge
        reset and after an ordinary reset.
@@ -207,7 +209,8 @@ of release 1.1 and had not been run when these rows were written.
        chains of 1,503 and 1,502 flops, whose lengths may spread by at most
        16 flops.
      - medium
-     - New flops split over the shorter chains.
+     - New flops split over the chains within 8 flops of the shortest,
+       each into the one nearest to it.
      - Floorplan and scan check, and the scan shift check with the new
        lengths.
    * - E5

@@ -14,7 +14,9 @@ the hardened tile ``pie_tile`` inside it. ``make handoff`` writes every view
 of both levels from the final databases into one folder a level, and
 ``make check-handoff`` reads them back as an integrator would (Checks,
 section 9). No view is committed, because each is a product of the
-flow. ``make signoff`` builds them before it runs the checks.
+flow. ``make signoff`` builds them before it runs the checks. The views of
+release 1.1 are those of the 1.0 tile and of the ECO'd top; release 1.0's
+are built at its own commit.
 
 =========================  =====================================================  =================
 View                       Files in ``build/handoff/LEVEL/``                      Written by
@@ -80,19 +82,20 @@ the block's own port registers, not from the clock pin (Oolong-PIE
 Interface, section 2). The registers of the neighbouring blocks that talk
 to these ports must therefore be clocked at the same latency, within the
 port skew. The mean arrivals below are the sign-off command's figures
-from the release run of release 1.0 (Sign-off Runs, section 8); they equal
-those of the closing run and of run top-5.
+from the release run of release 1.0 (Sign-off Runs, section 8), which
+equal those of the closing run and of run top-5, and from the recording
+run of the ECO'd top of release 1.1 (Release 1.1 ECO Runs, section 5).
 
-========  ==========================  ==========================
-Corner    Mean ``clk`` arrival (ps)   Mean ``cfg_clk`` arrival (ps)
-========  ==========================  ==========================
-SS        515                         100
-TT        401                         78
-FF        337                         66
-========  ==========================  ==========================
+========  ==================  ==================  ==================  ==================
+Corner    ``clk``, 1.0 (ps)   ``clk``, 1.1 (ps)   ``cfg_clk``, 1.0    ``cfg_clk``, 1.1
+========  ==================  ==================  ==================  ==================
+SS        515                 515                 100                 101
+TT        401                 401                 78                  78
+FF        337                 337                 66                  66
+========  ==================  ==================  ==================  ==================
 
-The port registers lie within 34 ps of the mean arrival (the sign-off
-command's port skew). A chip that clocks the neighbour at the pin's time
+The port registers lie within 34 ps of the mean arrival in both releases
+(the sign-off command's port skew). A chip that clocks the neighbour at the pin's time
 instead loses the whole latency from its budget, and the east outputs then
 fail.
 

@@ -39,6 +39,10 @@ tile sign-off, closing      sign-off       +27.6  0    +7.0   0         0    21,
 top sign-off, closing       sign-off       +31.2  0    +8.4   0         0    242,377 die  signoff
 tile sign-off, release      sign-off       +27.6  0    +7.0   0         0    21,453 die   signoff
 top sign-off, release       sign-off       +31.2  0    +8.4   0         0    242,377 die  signoff
+ECO eco-1                   sign-off part  \-     \-   \-     \-        \-   242,377 die  eco
+ECO eco-2                   sign-off part  \-     \-   -26.1  \-        \-   242,377 die  eco
+ECO eco-3                   sign-off part  +20.9  0    +4.4   \-        \-   242,377 die  eco
+ECO eco-4, recorded         sign-off part  +18.7  0    +8.1   0         \-   242,377 die  eco
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records
@@ -63,4 +67,5 @@ Record                          Subject
 ``mutants.rst``                 surviving mutants of the top and their answers
 ``bench_time.rst``              the bench's running time and its cuts
 ``closure.rst``                 limiting paths of the closing run, crossbar bound
+``eco.rst``                     release 1.1 ECO on the routed 1.0 top
 ==============================  ===================================================
