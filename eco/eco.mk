@@ -199,3 +199,14 @@ ECO_PICTURE = $(PYTHON_EXE) eco/eco_picture.py --def $(ECO_BUILD)/final.def --ba
 picture-eco: $(ECO_BUILD)/final.odb eco/eco_picture.py
 	$(ECO_PICTURE) --pixel 0.5 --out doc/layout_eco.png
 	$(ECO_PICTURE) --pixel 0.1 --window 60,180,200,260 --out doc/layout_eco_spine.png
+
+# ----------------------------------------------------------------------------
+# Planted faults of the near-pair count
+# ----------------------------------------------------------------------------
+# Each case of tests/cases/eco_bench must fail its bench run on the patched
+# sources. The script builds the bench once for each case, about 90 minutes
+# on two cores, so it stays out of CI.
+.PHONY: test-eco-bench
+test-eco-bench: $(ECO_SOURCES)/sources.stamp
+	CHECK_CORES=$(CHECK_CORES) CHECK_BUILD=$(CHECK_BUILD) \
+	  tests/checks/eco_bench_cases.sh $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
