@@ -32,8 +32,16 @@ Leaf clock buffers added                    6
 Hold and repair buffers added               64
 Cells added in all                          354
 Base cells moved or resized                 0
-Nets routed again                           633
+Nets whose wires the stage removed          633
+Nets whose wiring differs from 1.0          1,339
 ==========================================  =====
+
+The last two rows differ because the router, in routing the stage's nets
+again, also moved wires of their neighbours. The counts of cells added,
+removed, resized and moved and of nets whose wiring differs are the
+sign-off command's figures from the frozen comparison (``cells_added``,
+``cells_removed``, ``cells_resized``, ``cells_moved``,
+``nets_rerouted``).
 
 2 Runs
 ======
