@@ -30,6 +30,8 @@ top-4       rebuilt top (e024a0f)         stopped          \-          this file
 top-5       rebuilt top (79fff4c)         PASS             60          this file
 tile-4      closing run (3695629)         PASS             81          this file
 top-6       closing run (3695629)         PASS             88          this file
+tile-5      release 1.1 run (8540160)     PASS             64          this file
+eco-top-1   release 1.1 run (8540160)     PASS             72          this file
 ==========  ============================  ===============  ==========  ==================
 
 2 Top, First Run
@@ -298,7 +300,7 @@ that the command draws; the scan shift simulation has no delays.
 =============
 
 The release run is one call of ``make signoff SIGNOFF_FLAGS=--release`` in
-a fresh clone at commit 12d921e, tagged ``v1.0``, with ``build/`` a link to
+a fresh clone at commit 12d921e, with ``build/`` a link to
 an empty folder under ``/var/cache``. It started at 16:47 on 2026-12-20
 and ended at 19:02 with exit status 0, after 135 min 18 s. With
 ``--release`` the sign-off command applies its release bars, allows no open
@@ -370,3 +372,114 @@ Not run or not judged: the drc checks read a fifth of each die, in windows
 that the command draws (216 windows of the tile and 2,444 of the top, 44
 and 489 of them read); no ``[[fault]]`` is listed, so the faults check had
 nothing to plant; the scan shift simulation has no delays.
+
+9 Release Run of 1.1
+====================
+
+The release run of release 1.1 is one call of ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone at commit 8540160, with
+``build/`` a link to an empty folder under ``/var/cache``. It started at
+01:16 on 2026-12-21 and ended at 04:03 with exit status 0,
+after 167 min 1 s. The call built the tile and the 1.0 top, held both 1.0
+DEFs to their released sums, made the ECO on the 1.0 top, built the
+hand-off views of 1.1, and then ran the sign-off command with its release
+bars at the tile and at the ECO'd top, and the project's checks. The ECO'd
+top's figures were compared with those written by its recording runs
+(Release 1.1 ECO Runs, section 5).
+
+==================================  =============  ===========
+Step                                Ended          Time
+==================================  =============  ===========
+tile, synthesis to views and GDS    01:22:05       5 min 36 s
+1.0 top, synthesis to GDS           01:28:47       6 min 42 s
+1.0 DEF sums                        01:28:48       1 s
+ECO, patched synthesis to GDS       01:32:12       3 min 24 s
+hand-off views of 1.1, 31 files     01:34:54       2 min 42 s
+tile sign-off, 14 jobs              02:39:15       64 min 21 s
+ECO'd top sign-off, 14 jobs         03:51:15       72 min 0 s
+``make checks``                     04:03:30       12 min 15 s
+==================================  =============  ===========
+
+The rebuilt 1.0 DEFs have the sums of release 1.0 (``eco/base.sha256``):
+
+.. code-block:: text
+
+   dde3c9d0fd93e42f27a474c8140b9b2da2878956384cbd5a610930e25b8d2679  build/pie_tile/final.def
+   ac699f5e33351b209f3718a91bcf4e8127bc45c3aba1e31111278fde2caf1f38  build/oolong_pie/final.def
+
+The ECO'd top's final DEF has SHA-256 ``46b94ca1d573...``, byte for byte
+that of the ECO run made in the working tree before the call. The verdict
+lines:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pie_tile: 27 passed; not applicable: lock, frozen, macros,
+   antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4298 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS oolong_pie_eco: 30 passed; not applicable: lock, antenna,
+   rebuilt, faults
+
+The lock check was not applicable in the clone, because the locked files
+are kept beside the working tree, not beside the clone. It passed in the
+working tree at the same commit in the ECO'd top's recording run.
+
+Both reports hold ``release: true``. The ECO'd top's figures equal those
+of its recording runs, and the tile's those of release 1.0, apart from the
+bench's time, which the record does not compare:
+
+=========================  ============  ==============
+Figure                     pie_tile      oolong_pie_eco
+=========================  ============  ==============
+setup_slack_func_SS_ns     0.027571      0.018716
+hold_slack_func_FF_ns      0.006956      0.008073
+setup_slack_shift_SS_ns    2.48217       0.582197
+clock_latency_ns           0.215         0.515
+clock_skew_ns              0.025         0.053
+port_skew_ns               0.008         0.034
+ir_drop_pct                0.247         1.957
+power_mw                   10.71         189.45
+die_area_um2               21,453.4      242,377
+drc_violations             0             0
+cells_added                \-            354
+cells_removed              \-            219
+cells_moved, resized       \-            0, 0
+nets_rerouted              \-            1,339
+lines, branches            100%, 100%    100%, 100%
+mutants, control           100%, 100%    90%, 95%
+rtl_simulation_s           33.3          27.2
+=========================  ============  ==============
+
+The ECO'd top's goals passed: no base cell moved and 354 cells added
+against at most 400. Its mutant survivors are release 1.0's four (18, 22, 29
+and 108 here, where 29 was 28 in 1.0's draw), answered in Surviving
+Mutants.
+The one mutant drawn in the new count (``taken[3]`` stuck at 0) was caught
+by the sorted run.
+
+The call's ``make checks`` ran on the ECO'd top and the tile and passed
+every item:
+
+.. code-block:: text
+
+   check-eco-base     both 1.0 DEFs OK
+   equiv-eco          EQUIVALENT (exit 0)
+   check-floorplan    32 passed, 0 failed   clk chains 1,502 to 1,510, spread 8
+   check-scan-shift   89 passed, 0 failed
+   check-reset-x       6 passed, 0 failed
+   check-flat-timing  12 passed, 0 failed   setup.func.SS 5.1 ps, hold.func.FF 6.8 ps
+   check-clock-tree    3 passed, 0 failed   insertion 526.0 ps, skew 60.4 ps
+   check-slvt          1 passed, 0 failed   16.77 %
+   check-ir            6 passed, 0 failed   VDD 1.00%, VSS 1.25%
+   check-handoff      71 passed, 0 failed
+
+Not run or not judged: the drc checks read a part of each die, in windows
+that the command draws; no ``[[fault]]`` is listed, so the faults check
+had nothing to plant; the scan shift simulation has no delays; the
+planted faults of the near-pair count (``make test-eco-bench``) were run
+once in the working tree, not in this call.
