@@ -49,18 +49,36 @@ function_tile() {
 # ----------------------------------------------------------------------------
 # Layout: tile and top through placement, equivalence, early sign-off, checks
 # ----------------------------------------------------------------------------
-layout() {
-  step flow_tile 40 "make ci-flow-tile THREADS=4"
+# The top's flow and the patched synthesis read the placed tile's views, so
+# both are made ahead of the three tracks, and no two makes write the
+# views' stamp at once.
+layout_tile() {
   step flow_checks 10 "make test-flow-checks THREADS=4"
   step equiv_tile 30 "make equiv-tile THREADS=4"
   signoff_step early_tile 30 signoff/pie_tile.toml "--early build/pie_tile/place.def"
+}
+
+layout_top() {
   step flow_top 40 "make ci-flow-top"
   signoff_step early_top 30 signoff/oolong_pie.toml "--early build/oolong_pie/place.def"
-  step synth_eco 10 "make synth-eco"
-  signoff_step early_eco 30 signoff/oolong_pie_eco.toml "--early build/oolong_pie_eco/synth.v"
   step floorplan_check 10 "make check-floorplan FLOORPLAN_TOP_DEF=build/oolong_pie/place.def"
   step floorplan_check_faults 20 "make test-check-floorplan FLOORPLAN_TOP_DEF=build/oolong_pie/place.def"
+}
+
+layout_eco() {
+  signoff_step early_eco 30 signoff/oolong_pie_eco.toml "--early build/oolong_pie_eco/synth.v"
   step reset_check 10 "make check-reset-x test-check-reset-x"
+}
+
+layout() {
+  step flow_tile 40 "make ci-flow-tile THREADS=4"
+  step views_top 20 "make views-top"
+  step synth_eco 10 "make synth-eco"
+  layout_tile > "$out/layout_tile.out" &
+  layout_top > "$out/layout_top.out" &
+  layout_eco > "$out/layout_eco.out" &
+  wait
+  cat "$out/layout_tile.out" "$out/layout_top.out" "$out/layout_eco.out"
 }
 
 # The patched copies come first, since two tracks read them
