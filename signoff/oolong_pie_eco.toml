@@ -38,6 +38,32 @@ figure = "cells_resized"
 figure = "nets_rerouted"
 
 # ----------------------------------------------------------------------------
+# Planted faults of release 1.1
+# ----------------------------------------------------------------------------
+# Two near-count faults of the bench's planted cases, and two of the ECO'd
+# layout: a base cell one site off its 1.0 place, and two count bits
+# crossed at the gates that read them.
+[[fault]]
+name = "near_count_wraps"
+build = "sed -i -f tests/cases/eco_bench/count_wraps.sed build/eco/rtl/pie_near_counter.sv"
+fails = "bench"
+
+[[fault]]
+name = "near_count_kept_over_start"
+build = "sed -i -f tests/cases/eco_bench/start_not_clearing.sed build/eco/rtl/pie_near_counter.sv"
+fails = "bench"
+
+[[fault]]
+name = "base_cell_moved"
+build = "python3 tests/cases/signoff_faults/def_fault.py move build/oolong_pie_eco/final.def _47677_"
+fails = "frozen"
+
+[[fault]]
+name = "count_bits_crossed"
+build = "python3 tests/cases/signoff_faults/def_fault.py swap build/oolong_pie_eco/final.def eco__35402_ eco__35404_ A"
+fails = "equiv"
+
+# ----------------------------------------------------------------------------
 # Modes, macros and ports, as for 1.0
 # ----------------------------------------------------------------------------
 [[mode]]
