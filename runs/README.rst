@@ -45,6 +45,7 @@ ECO eco-3                   sign-off part  +20.9  0    +4.4   \-        \-   242
 ECO eco-4, recorded         sign-off part  +18.7  0    +8.1   0         \-   242,377 die  eco
 tile sign-off, release 1.1  sign-off       +27.6  0    +7.0   0         0    21,453 die   signoff
 ECO'd top sign-off, 1.1     sign-off       +18.7  0    +8.1   0         0    242,377 die  signoff
+ECO'd top, 4 faults listed  sign-off       +18.7  0    +8.1   0         0    242,377 die  signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records

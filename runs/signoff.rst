@@ -483,3 +483,43 @@ that the command draws; no ``[[fault]]`` is listed, so the faults check
 had nothing to plant; the scan shift simulation has no delays; the
 planted faults of the near-pair count (``make test-eco-bench``) were run
 once in the working tree, not in this call.
+
+10 Planted Faults of the ECO'd Top
+==================================
+
+After release 1.1 the ECO'd top's configuration gained four ``[[fault]]``
+entries (``tests/cases/signoff_faults/README.rst``). The configuration was
+then run whole once with the release bars, ``signoff run
+signoff/oolong_pie_eco.toml -j 14 --release``, in the working tree with
+the configuration of commit 21f21fd. Its build was the one from before the
+release call, whose ECO'd DEF equals the release build's. The run started
+at 05:20 on 2026-12-21 and took 78 min 51 s. The design, its build and every other
+check's inputs were those of release 1.1.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  drc          3 of 3 items passed, 4238 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 474 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS oolong_pie_eco: 32 passed; not applicable: antenna, rebuilt
+
+Each fault failed its check on the planted copy and passed on the clean
+one:
+
+.. code-block:: text
+
+   near_count_wraps            caught by bench:run/test=workload: NEAR_COUNT during the run fell from 755 to 140
+   near_count_kept_over_start  caught by bench:run/test=registers,seed=3: NEAR_COUNT after run 3, during
+                               the unload (address 012) read 000007d8 expected 000003bb
+   base_cell_moved             caught by frozen:placement: 1 changes: _47677_ (was 144.828 223.56 R0,
+                               is 144.882 223.56 R0)
+   count_bits_crossed          caught by equiv:registers: 32 of 10592 registers' next states differ
+                               from the synthesised netlist
+
+The figures equal those of section 9: setup +18.7 ps at SS, hold +8.1 ps
+at FF, power 189.45 mW, 354 cells added and 0 moved. The tile was not run
+again, since neither it nor its configuration changed. The faults' copies
+lack 203 built files of over 1 MB that no fault reads, as the command
+notes for a project over 3 GB.
