@@ -1,163 +1,0 @@
-# ============================================================================
-# oolong_pie_eco.toml : sign-off of the release 1.1 top, an ECO of 1.0
-# ============================================================================
-include = ["signoff/oolong_pie.limits.toml", "signoff/oolong_pie.sources.toml",
-           "signoff/oolong_pie_eco.frozen.toml"]
-design = "eco/oolong_pie.json"
-
-# The tile is 1.0's, unchanged; -D tile_views=build/oolong_pie/views times
-# the top against the copies that the top read
-[vars]
-tile_views = "build/pie_tile/views"
-
-# The synthesized netlist is the patched RTL's; the layout is the ECO
-# stage's on the routed 1.0 top
-[files]
-synth = "build/oolong_pie_eco/synth.v"
-def = "build/oolong_pie_eco/final.def"
-gds = "build/oolong_pie_eco/oolong_pie.gds"
-
-# ----------------------------------------------------------------------------
-# Goals of the ECO
-# ----------------------------------------------------------------------------
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "nets_rerouted"
-
-# ----------------------------------------------------------------------------
-# Planted faults of release 1.1
-# ----------------------------------------------------------------------------
-# Two near-count faults of the bench's planted cases, and two of the ECO'd
-# layout: a base cell one site off its 1.0 place, and two count bits
-# crossed at the gates that read them.
-[[fault]]
-name = "near_count_wraps"
-build = "sed -i -f tests/cases/eco_bench/count_wraps.sed build/eco/rtl/pie_near_counter.sv"
-fails = "bench"
-
-[[fault]]
-name = "near_count_kept_over_start"
-build = "sed -i -f tests/cases/eco_bench/start_not_clearing.sed build/eco/rtl/pie_near_counter.sv"
-fails = "bench"
-
-[[fault]]
-name = "base_cell_moved"
-build = "python3 tests/cases/signoff_faults/def_fault.py move build/oolong_pie_eco/final.def _47677_"
-fails = "frozen"
-
-[[fault]]
-name = "count_bits_crossed"
-build = "python3 tests/cases/signoff_faults/def_fault.py swap build/oolong_pie_eco/final.def eco__35402_ eco__35404_ A"
-fails = "equiv"
-
-# ----------------------------------------------------------------------------
-# Modes, macros and ports, as for 1.0
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc = ["constraints/oolong_pie.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/oolong_pie.shift.sdc"]
-
-# The platform has no layout of the SRAM, so it stays a black box
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "pie_tile"
-lef = "$tile_views/pie_tile.lef"
-gds = "$tile_views/pie_tile.gds"
-lib = { slow = "$tile_views/pie_tile_ss.lib", typical = "$tile_views/pie_tile_tt.lib", fast = "$tile_views/pie_tile_ff.lib" }
-
-# Scan ports carry no functional data; they keep 30% of the period inside.
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.2727]
-output_ns = [0.0, 0.2727]
-
-# Shift mode: every port at 100 MHz with 360 ps outside, as the north ports.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
-
-# Scan is stitched in layout: the top's chains take scan_in 64 to 71 and
-# drive scan_out 64 to 71, which the RTL ties low, and every flop's SI and
-# SE. The ECO puts its new registers into the clk chains the same way.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are put in by the layout flow after synthesis, and by the ECO stage for its new registers"
-# ----------------------------------------------------------------------------
-# Crossings of the register port (Oolong-PIE Interface, section 4)
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from = ["reg_req"]
-to = ["u_reg_port.u_request_sync.stage_1"]
-reason = "the host's request passes the two flops of the request synchronizer into clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.acknowledge"]
-to = ["u_reg_port.u_acknowledge_sync.stage_1"]
-reason = "the acknowledge passes the two flops of its synchronizer into cfg_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["reg_addr", "reg_wdata", "reg_write"]
-reason = "the host holds them from before reg_req rises until reg_ack; clk registers take them only when the synchronized request performs the access"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.u_read_data.data_out"]
-to = ["u_reg_port.reg_rdata"]
-reason = "the read word is written in the clk cycle that raises the acknowledge and holds until the next access; reg_rdata takes it on the synchronized acknowledge"
-
-# ----------------------------------------------------------------------------
-# Resets
-# ----------------------------------------------------------------------------
-# Each reset is released through its two-flop synchronizer. In shift mode
-# test_mode passes the pins straight on, and only the chains shift.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.stage_1", "u_reset_sync.stage_2"]
-modes = ["func"]
-reason = "rst_n is asserted at any time and released through the clk reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-to = ["u_cfg_reset_sync.stage_1", "u_cfg_reset_sync.stage_2"]
-modes = ["func"]
-reason = "cfg_rst_n is asserted at any time and released through the cfg_clk reset synchronizer"
-
-# Synthesis writes the test_mode bypass behind the clk synchronizer as a
-# mux with its consensus term: (~test_mode | ~rst_n)(test_mode | stage_2)
-# (~rst_n | stage_2). With test_mode at 0 its output is stage_2 whatever
-# rst_n is, but the third term ties rst_n to every register of the
-# synchronized reset in the netlist.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the consensus term of the reset bypass mux, which test_mode at 0 masks; the registers see only the synchronized reset"
