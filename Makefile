@@ -28,7 +28,7 @@ TILE_BUILD := build/pie_tile
 TOP_ONLY   := $(addprefix rtl/,oolong_pie.sv pie_crossbar.sv pie_feeder.sv pie_reduction.sv \
                 pie_port_buffer.sv pie_sum_unit.sv pie_load_unit.sv pie_reg_port.sv \
                 pie_sram.sv pie_sync.sv pie_reset_sync.sv pie_fifo.sv pie_shift_fifo.sv \
-                pie_gated_register.sv)
+                pie_gated_register.sv pie_near_counter.sv)
 TILE_RTL   := rtl/pie_pkg.sv $(filter-out rtl/pie_pkg.sv $(TOP_ONLY),$(sort $(wildcard rtl/*.sv)))
 TILE_SDC   := constraints/pie_tile.flow.sdc constraints/pie_tile.ports.sdc /opt/signoff/sdc.tcl
 TILE_MODES := constraints/pie_tile.flow.sdc constraints/pie_tile.func.sdc constraints/pie_tile.shift.sdc
@@ -201,8 +201,6 @@ $(EQ_LAYOUTS:layout.v=$(EQ_RESULT)): $(EQ_BUILD)/%/$(EQ_RESULT): $(EQ_BUILD)/%/l
 $(EQ_BUILD)/synth/$(EQ_RESULT): $(TILE_BUILD)/synth.v $(EQ_SOURCES)
 	$(call equiv_proof,$(EQ_BUILD)/synth,$<)
 
-include tests/equiv.mk
-
 tool-versions:
 	@$(TOOL_VERSIONS)
 
@@ -211,8 +209,8 @@ tool-versions:
 # ============================================================================
 include tools/top.mk
 include flow/oolong_pie.mk
-include eco/eco.mk
 include flow/handoff.mk
+include tests/equiv.mk
 
 # ============================================================================
 # Project checks and continuous integration

@@ -18,6 +18,7 @@
     "rtl/pie_window.sv",
     "rtl/pie_tile.sv",
     "rtl/pie_crossbar.sv",
+    "rtl/pie_near_counter.sv",
     "rtl/pie_feeder.sv",
     "rtl/pie_fifo.sv",
     "rtl/pie_gated_register.sv",
@@ -58,10 +59,11 @@
     }
   ],
   "bench": {
-    "top": "oolong_pie_tb",
+    "top": "pie_bench_top",
     "files": [
       "tb/pie_bench_pkg.sv",
       "tb/pie_bench_hold_check.sv",
+      "tb/pie_bench_stream_window.sv",
       "tb/oolong_pie_tb.sv"
     ],
     "inc": [],

@@ -32,9 +32,10 @@
     "sync": true
   },
   "bench": {
-    "top": "oolong_pie_tb",
+    "top": "pie_bench_top",
     "files": [
       "rtl/pie_crossbar.sv",
+      "rtl/pie_near_counter.sv",
       "rtl/pie_feeder.sv",
       "rtl/pie_fifo.sv",
       "rtl/pie_gated_register.sv",
@@ -51,6 +52,7 @@
       "tb/models/fakeram_256x128.sv",
       "tb/pie_bench_pkg.sv",
       "tb/pie_bench_hold_check.sv",
+      "tb/pie_bench_stream_window.sv",
       "tb/oolong_pie_tb.sv"
     ],
     "inc": [],
@@ -58,7 +60,7 @@
       "tests/cases"
     ],
     "seconds": 60,
-    "instance": "dut.u_tile_0",
+    "instance": "bench.dut.u_tile_0",
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",

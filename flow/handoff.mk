@@ -24,7 +24,7 @@ $(HANDOFF)/%: THREADS = $(HANDOFF_THREADS)
 # their sums stands for them, so that a new layout redoes what it feeds and
 # a missing one stops the hand-off.
 HANDOFF_BUILD.pie_tile   := build/pie_tile
-HANDOFF_BUILD.oolong_pie := $(ECO_BUILD)
+HANDOFF_BUILD.oolong_pie := $(TOP_BUILD)
 HANDOFF_FINAL.pie_tile   := $(HANDOFF_BUILD.pie_tile)/final.odb
 HANDOFF_FINAL.oolong_pie := $(HANDOFF_BUILD.oolong_pie)/final.odb
 HANDOFF_RULES            := $(PLATFORM_DIR)/rcx_patterns.rules

@@ -96,6 +96,8 @@ module oolong_pie
   logic [TILES-1:0][LEG_W-1:0]       xbar_out_data;
   logic [TILES-1:0]                  xbar_in_valid;
   logic [TILES-1:0][LEG_W-1:0]       xbar_in_data;
+  logic [TILES-1:0]                  xbar_request;
+  logic [31:0]                       near_count;
 
   // ==========================================================================
   // Resets
@@ -135,6 +137,7 @@ module oolong_pie
     .broadcast_idle  (broadcast_idle),
     .pass_done       (pass_done),
     .load_pointer    (load_pointer),
+    .near_count      (near_count),
     .start           (start),
     .clear_start     (clear_start),
     .unload_start    (unload_start),
@@ -421,7 +424,16 @@ module oolong_pie
     .out_valid (xbar_out_valid),
     .out_data  (xbar_out_data),
     .in_valid  (xbar_in_valid),
-    .in_data   (xbar_in_data)
+    .in_data   (xbar_in_data),
+    .request   (xbar_request)
+  );
+
+  pie_near_counter u_near_counter (
+    .clk        (clk),
+    .rst_n      (rst_n_sync),
+    .start      (start),
+    .request    (xbar_request),
+    .near_count (near_count)
   );
 
   // ==========================================================================

@@ -11,7 +11,8 @@ module pie_crossbar
   input  logic [TILES-1:0]            out_valid,
   input  logic [TILES-1:0][LEG_W-1:0] out_data,
   output logic [TILES-1:0]            in_valid,
-  output logic [TILES-1:0][LEG_W-1:0] in_data
+  output logic [TILES-1:0][LEG_W-1:0] in_data,
+  output logic [TILES-1:0]            request
 );
 
   localparam int LEG_INDEX_W = $clog2(TILES);
@@ -102,6 +103,9 @@ module pie_crossbar
       end
     end
   end
+
+  // Requests loaded into the center registers, for the near-pair count
+  assign request = is_request;
 
   // The switch register of a leg is clocked whenever a word may reach it,
   // which is known from the center registers long before the allocation.

@@ -25,6 +25,7 @@ module pie_reg_port
   input  logic                  broadcast_idle,
   input  logic [7:0]            pass_done,
   input  logic [9:0]            load_pointer,
+  input  logic [31:0]           near_count,
   output logic                  start,
   output logic                  clear_start,
   output logic                  unload_start,
@@ -51,9 +52,10 @@ module pie_reg_port
   localparam logic [REG_ADDR_W-1:0] ADDRESS_BOX_HI       = 12'h00C;
   localparam logic [REG_ADDR_W-1:0] ADDRESS_PASS_DONE    = 12'h010;
   localparam logic [REG_ADDR_W-1:0] ADDRESS_LOAD_PTR     = 12'h011;
+  localparam logic [REG_ADDR_W-1:0] ADDRESS_NEAR_COUNT   = 12'h012;
   localparam logic [REG_ADDR_W-1:0] ADDRESS_NARROW       = 12'h100;
   localparam logic [REG_ADDR_W-1:0] ADDRESS_NEAR         = 12'h200;
-  localparam logic [REG_DATA_W-1:0] ID_VALUE             = 32'h5049_4501;
+  localparam logic [REG_DATA_W-1:0] ID_VALUE             = 32'h5049_4502;
 
   logic                  request;
   logic                  acknowledge;
@@ -215,6 +217,7 @@ module pie_reg_port
       ADDRESS_BOX_HI + 12'd2:    read_value[COORD_W-1:0] = box_hi[2];
       ADDRESS_PASS_DONE:         read_value[7:0] = pass_done;
       ADDRESS_LOAD_PTR:          read_value[9:0] = load_pointer;
+      ADDRESS_NEAR_COUNT:        read_value = near_count;
       default:                   read_value = '0;
     endcase
   end

@@ -9,8 +9,13 @@ ir_drop_pct = 2.5              # the top's share of the 3% per rail; each tile h
 [routing]
 top_layer = "M7"
 
+# Power of the stream of the reference workload, from the first to the
+# last accepted atom, as the workload run prints them
 [power]
 macro_mw.fakeram_256x128 = 8.0
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 [[timing.clock]]
 name = "clk"

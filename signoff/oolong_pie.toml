@@ -2,16 +2,34 @@ include = ["signoff/oolong_pie.limits.toml", "signoff/oolong_pie.sources.toml"]
 design = "design.json"
 
 # The routed tile publishes its views here; -D tile_views=build/oolong_pie/views
-# times the top against the views of the placed tile instead.
+# times the top against the views of the placed tile instead. -D top_build
+# points the run at another build of the top, such as a baseline's.
 [vars]
 tile_views = "build/pie_tile/views"
+top_build  = "build/oolong_pie"
 
 # The layout tool's database is its own, so the open tools read the DEF
 [files]
-synth = "build/oolong_pie/synth.v"
-def = "build/oolong_pie/final.def"
-gds = "build/oolong_pie/oolong_pie.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/oolong_pie.gds"
 
+# ----------------------------------------------------------------------------
+# Planted faults of the near-pair count
+# ----------------------------------------------------------------------------
+[[fault]]
+name = "near_count_wraps"
+build = "sed -i -f tests/cases/near_count/count_wraps.sed rtl/pie_near_counter.sv"
+fails = "bench"
+
+[[fault]]
+name = "near_count_kept_over_start"
+build = "sed -i -f tests/cases/near_count/start_not_clearing.sed rtl/pie_near_counter.sv"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Modes, macros and ports
+# ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
 sdc = ["constraints/oolong_pie.func.sdc"]

@@ -10,6 +10,13 @@ ir_drop_pct = 0.5              # the tile's share of the 3% per rail; the top ha
 top_layer = "M5"
 top_supply_layer = "M5"
 
+# Power of the stream of the reference workload, from the first to the
+# last accepted atom, as the workload run prints them
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]

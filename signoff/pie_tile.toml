@@ -1,11 +1,16 @@
 include = "signoff/pie_tile.limits.toml"
 design = "designs/pie_tile.json"
 
+# -D tile_build points the run at another build of the tile, such as a
+# baseline's
+[vars]
+tile_build = "build/pie_tile"
+
 # The layout tool's database is its own, so the open tools read the DEF
 [files]
-synth = "build/pie_tile/synth.v"
-def = "build/pie_tile/final.def"
-gds = "build/pie_tile/views/pie_tile.gds"
+synth = "$tile_build/synth.v"
+def = "$tile_build/final.def"
+gds = "$tile_build/views/pie_tile.gds"
 
 # The top's bench tests the tile where it stands, with the SRAMs' model
 [[macro]]

@@ -19,8 +19,9 @@ package pie_bench_pkg;
   localparam logic [11:0] REG_BOX_HI_X     = 12'h00C;
   localparam logic [11:0] REG_PASS_DONE    = 12'h010;
   localparam logic [11:0] REG_LOAD_PTR     = 12'h011;
+  localparam logic [11:0] REG_NEAR_COUNT   = 12'h012;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5049_4501;
+  localparam logic [31:0] ID_VALUE         = 32'h5049_4502;
   localparam logic [31:0] CMD_START        = 32'h1;
   localparam logic [31:0] CMD_CLEAR        = 32'h2;
   localparam logic [31:0] CMD_UNLOAD       = 32'h4;

@@ -14,18 +14,17 @@ FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-checks: check-eco-base equiv-eco check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt check-ir \
+checks: equiv-top check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt check-ir \
         check-handoff
-test-checks: test-equiv-eco test-check-floorplan test-check-scan-shift test-check-reset-x test-check-ir
+test-checks: test-equiv-top test-check-floorplan test-check-scan-shift test-check-reset-x test-check-ir
 
 # ----------------------------------------------------------------------------
 # Floorplans and scan chains of both levels
 # ----------------------------------------------------------------------------
 # The check reads the DEF files as they stand and builds nothing. A missing
 # file fails the checks that need it.
-# The released top is the ECO'd one; CI, which builds no ECO, gives the
-# placed 1.0 top instead.
-FLOORPLAN_TOP_DEF ?= $(ECO_BUILD)/final.def
+# CI gives the placed top instead of the routed one.
+FLOORPLAN_TOP_DEF ?= $(TOP_BUILD)/final.def
 CHECK_INPUTS := CHECK_TILE_FLOORPLAN=build/pie_tile/floorplan.def \
                 CHECK_TILE_DEF=build/pie_tile/place.def \
                 CHECK_TILE_LEF=build/oolong_pie/views/pie_tile.lef \
@@ -56,7 +55,7 @@ test-check-floorplan:
 # not written is missing, so the shift fails.
 SHIFT_BUILD    := $(CHECK_BUILD)/scan_shift
 SHIFT_TILE_DEF ?= build/pie_tile/final.def
-SHIFT_TOP_DEF  ?= $(ECO_BUILD)/final.def
+SHIFT_TOP_DEF  ?= $(TOP_BUILD)/final.def
 SHIFT_TILE_LEF ?= build/oolong_pie/views/pie_tile.lef
 SHIFT_INPUTS    = SHIFT_TILE_DEF=$(SHIFT_TILE_DEF) SHIFT_TOP_DEF=$(SHIFT_TOP_DEF) CHECK_TILE_LEF=$(SHIFT_TILE_LEF)
 
@@ -86,9 +85,9 @@ test-check-scan-shift:
 include tools/check_sim.mk
 
 RESET_X_BUILD := $(CHECK_BUILD)/reset_x
-RESET_X_FILES := $(ECO_TOP_RTL) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tests/checks/reset_x_tb.sv
+RESET_X_FILES := $(TOP_RTL) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tests/checks/reset_x_tb.sv
 
-check-reset-x: $(ECO_SOURCES)/sources.stamp
+check-reset-x:
 	@mkdir -p $(RESET_X_BUILD)
 	@$(CHECK_PIN) $(RESET_X_SIM) $(RESET_X_FILES) > $(RESET_X_BUILD)/run.log 2>&1; \
 	status=$$?; \
@@ -96,7 +95,7 @@ check-reset-x: $(ECO_SOURCES)/sources.stamp
 	grep -qE '^[0-9]+ passed, 0 failed$$' $(RESET_X_BUILD)/run.log && [ $$status = 0 ]
 
 # Each planted fault of tests/cases/reset_x must show an unknown output
-test-check-reset-x: $(ECO_SOURCES)/sources.stamp
+test-check-reset-x:
 	@mkdir -p $(CHECK_BUILD)
 	@CHECK_BUILD=$(CHECK_BUILD) RESET_X_FILES="$(RESET_X_FILES)" RESET_X_SIM="$(RESET_X_SIM)" \
 	  $(CHECK_PIN) tests/checks/reset_x_cases.sh
@@ -114,7 +113,7 @@ include tools/checks.mk
 
 FLAT_BUILD   := $(CHECK_BUILD)/flat
 FLAT_TILE    ?= build/pie_tile
-FLAT_TOP     ?= $(ECO_BUILD)
+FLAT_TOP     ?= $(TOP_BUILD)
 FLAT_INPUT    = CHECK_THREADS=4 $(CHECK_PIN) $(call CHECK_LAYOUT,4) tests/checks/flat_inputs.tcl
 FLAT_FILES    = CHECK_FLAT=$(FLAT_BUILD) CHECK_TILE_NETLIST=$(FLAT_BUILD)/pie_tile.v \
                 CHECK_TOP_NETLIST=$(FLAT_BUILD)/oolong_pie.v CHECK_TOP_SPEF=$(FLAT_BUILD)/oolong_pie.spef \
@@ -180,7 +179,7 @@ test-check-slvt: flat-inputs
 # 8 mW on each SRAM, held to 2.5% of the supply on each rail.
 .PHONY: check-ir test-check-ir
 
-IR_REPORT := $(ECO_BUILD)/ir_final.rpt
+IR_REPORT := $(TOP_BUILD)/ir_final.rpt
 
 check-ir: $(IR_REPORT)
 	@python3 tests/checks/ir_check.py $(IR_REPORT)
@@ -213,3 +212,13 @@ check-handoff:
 test-check-handoff:
 	@env $(HANDOFF_CHECK_ENV) CHECK_HANDOFF=build/handoff CHECK_CASES=build/handoff-test \
 	  tests/checks/handoff_cases.sh
+
+# ----------------------------------------------------------------------------
+# Planted faults of the near-pair count
+# ----------------------------------------------------------------------------
+# Each case of tests/cases/near_count must fail its bench run. The script
+# builds the bench once for each case, about 90 minutes on two cores, so it
+# stays out of CI.
+.PHONY: test-near-count
+test-near-count:
+	CHECK_CORES=$(CHECK_CORES) CHECK_BUILD=$(CHECK_BUILD) tests/checks/near_count_cases.sh rtl tb

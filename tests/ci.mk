@@ -24,20 +24,14 @@ SIGNOFF_JOBS_TOP  ?= 14
 # when make reads it, so each level is built by a make of its own. Each
 # sign-off part runs whatever the one before gave, and the target fails if
 # any of them failed.
-#
-# Release 1.1 is signed off as the tile and the ECO'd top. The 1.0 top is
-# rebuilt as the ECO's base and held to its released DEF, and is not signed
-# off again here.
 signoff:
 	$(MAKE) views-tile
 	$(MAKE) gds-top
-	$(MAKE) check-eco-base
-	$(MAKE) gds-eco
 	$(MAKE) handoff
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
 	@failed=0; \
 	flock $(SIGNOFF_LOCK) signoff run signoff/pie_tile.toml -j $(SIGNOFF_JOBS_TILE) $(SIGNOFF_FLAGS) || failed=1; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/oolong_pie_eco.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/oolong_pie.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) checks || failed=1; \
 	exit $$failed
 

@@ -36,10 +36,9 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 # Function: model, bench, coverage and mutants at both levels
 # ----------------------------------------------------------------------------
-# The top is release 1.1's: 1.0's RTL and bench with the ECO's patches
 function_top() {
   step model 10 "python3 -m pytest -q -p no:cacheprovider model"
-  signoff_step ci_top 90 signoff/oolong_pie_eco.toml "--only lock,design,bench,coverage,mutants -j 5"
+  signoff_step ci_top 90 signoff/oolong_pie.toml "--only lock,design,bench,coverage,mutants -j 5"
 }
 
 function_tile() {
@@ -49,9 +48,9 @@ function_tile() {
 # ----------------------------------------------------------------------------
 # Layout: tile and top through placement, equivalence, early sign-off, checks
 # ----------------------------------------------------------------------------
-# The top's flow and the patched synthesis read the placed tile's views, so
-# both are made ahead of the three tracks, and no two makes write the
-# views' stamp at once.
+# The top's flow and its synthesis read the placed tile's views, so both
+# are made ahead of the three tracks, and no two makes write the views'
+# stamp at once.
 layout_tile() {
   step flow_checks 10 "make test-flow-checks THREADS=4"
   step equiv_tile 30 "make equiv-tile THREADS=4"
@@ -65,31 +64,27 @@ layout_top() {
   step floorplan_check_faults 20 "make test-check-floorplan FLOORPLAN_TOP_DEF=build/oolong_pie/place.def"
 }
 
-layout_eco() {
-  signoff_step early_eco 30 signoff/oolong_pie_eco.toml "--early build/oolong_pie_eco/synth.v"
+layout_resets() {
   step reset_check 10 "make check-reset-x test-check-reset-x"
 }
 
 layout() {
   step flow_tile 40 "make ci-flow-tile THREADS=4"
   step views_top 20 "make views-top"
-  step synth_eco 10 "make synth-eco"
+  step synth_top 10 "make synth-top"
   layout_tile > "$out/layout_tile.out" &
   layout_top > "$out/layout_top.out" &
-  layout_eco > "$out/layout_eco.out" &
+  layout_resets > "$out/layout_resets.out" &
   wait
-  cat "$out/layout_tile.out" "$out/layout_top.out" "$out/layout_eco.out"
+  cat "$out/layout_tile.out" "$out/layout_top.out" "$out/layout_resets.out"
 }
-
-# The patched copies come first, since two tracks read them
-step eco_sources 5 "make eco-sources" > "$out/eco_sources.out"
 
 function_top > "$out/function_top.out" &
 function_tile > "$out/function_tile.out" &
 layout > "$out/layout.out" &
 wait
 
-cat "$out/eco_sources.out" "$out/function_top.out" "$out/function_tile.out" "$out/layout.out"
+cat "$out/function_top.out" "$out/function_tile.out" "$out/layout.out"
 
 # ----------------------------------------------------------------------------
 # Summary

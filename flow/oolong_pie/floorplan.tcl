@@ -29,13 +29,17 @@ set columns {}
 for {set column 0} {$column < 4} {incr column} {
   lappend columns [top_snap [expr {$die_margin + $column * ($tile_width + $tile_channel)}] 0.432]
 }
-set die_width [top_snap_up [expr {[lindex $columns end] + $tile_width + $die_margin}] 0.432]
+set derived_width [top_snap_up [expr {[lindex $columns end] + $tile_width + $die_margin}] 0.432]
 
 set spine_bottom [top_snap_up [expr {$die_margin + $tile_height}] 2.16]
 set spine_height [top_snap_up [expr {$sram_height + 2 * $sram_band}] 2.16]
 set spine_top    [expr {$spine_bottom + $spine_height}]
 set north_row    $spine_top
-set die_height   [top_snap_up [expr {$north_row + $tile_height + $die_margin}] 2.16]
+set derived_height [top_snap_up [expr {$north_row + $tile_height + $die_margin}] 2.16]
+if {abs($derived_width - $die_width) > 0.001 || abs($derived_height - $die_height) > 0.001} {
+  error [format "floorplan: tiles and spine need %.3f x %.3f um, the fixed die is %.3f x %.3f um" \
+    $derived_width $derived_height $die_width $die_height]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -78,6 +78,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Two rows of four tiles face a spine between them. The spine holds the
 # upright SRAMs with a free band above and below them for horizontal routes.
+# The die is release 1.1's, held fixed, and the floorplan stops if the tiles
+# and spine no longer fill it as they did.
+set die_width     517.104
+set die_height    468.720
 set tile_channel  10.0
 set die_margin    4.32
 set sram_band     8.0

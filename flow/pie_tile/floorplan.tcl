@@ -15,8 +15,7 @@ set_dont_use $dont_use
 # Outline
 # ----------------------------------------------------------------------------
 # Cell area with each flop at the size of its scan twin, which placement
-# will carry. The die is rounded to steps of 0.432 um in width and 2.16 um
-# in height, so that its edges stay on the site, row, M4 and M5 grids.
+# will carry, against the fixed core
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -33,12 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 lassign $core_margins margin_bottom margin_top margin_left margin_right
-set core_target [expr {$cell_area / $utilization}]
-set core_width  [expr {sqrt($core_target / $aspect)}]
-set die_width   [expr {0.432 * round(($core_width + $margin_left + $margin_right) / 0.432)}]
 set core_width  [expr {$die_width - $margin_left - $margin_right}]
-set die_height  [expr {2.16 * round(($core_target / $core_width + $margin_bottom + $margin_top) / 2.16)}]
 set core_height [expr {$die_height - $margin_bottom - $margin_top}]
+set filled      [expr {$cell_area / $core_width / $core_height}]
+if {abs($filled - $utilization) > 0.015} {
+  error [format "floorplan: cells fill %.1f%% of the fixed core, more than 1.5 points from %.0f%%" \
+    [expr {100.0 * $filled}] [expr {100.0 * $utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -47,8 +47,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2 (%d flops as scan), %.1f%% of the core" \
-  $die_width $die_height $core_width $core_height $cell_area $flops \
-  [expr {100.0 * $cell_area / $core_width / $core_height}]]
+  $die_width $die_height $core_width $core_height $cell_area $flops [expr {100.0 * $filled}]]
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -34,8 +34,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The outline is release 1.1's, held fixed so that the pins and the top's
+# floorplan stay where the chip expects them. Utilization follows the cells
+# and must stay within 1.5 points of 58%.
+set die_width    119.664
+set die_height   179.280
 set utilization  0.58
-set aspect       1.5
 set core_margins {2.16 1.08 1.08 1.08}
 set tap_distance 25
 

@@ -488,8 +488,11 @@ check "tile.utilization" {
 }
 
 check "tile.setting.aspect" {
-  set value [flow_setting $tile_flow/setup.tcl aspect]
-  list [expr {abs($value / $target_aspect - 1) <= $aspect_slack}] "aspect $value, target $target_aspect"
+  set width  [flow_setting $tile_flow/setup.tcl die_width]
+  set height [flow_setting $tile_flow/setup.tcl die_height]
+  set value  [expr {$height / $width}]
+  list [expr {abs($value / $target_aspect - 1) <= $aspect_slack}] \
+    [format "die %s x %s um, aspect %.3f, target %.1f" $width $height $value $target_aspect]
 }
 
 check "tile.aspect" {

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # ============================================================================
-# eco_bench_cases.sh : planted near-count faults run through the bench
+# near_count_cases.sh : planted near-count faults run through the bench
 # ============================================================================
-# Usage, from the repository root: tests/checks/eco_bench_cases.sh RTL BENCH
+# Usage, from the repository root: tests/checks/near_count_cases.sh RTL BENCH
 set -uo pipefail
 
 if [ $# != 2 ] || [ ! -d "$1" ] || [ ! -f "$2/bench.mk" ]; then
@@ -12,10 +12,10 @@ fi
 rtl=$(cd "$1" && pwd)
 bench=$(cd "$2" && pwd)
 tests=$(pwd)/tests
-cases=tests/cases/eco_bench
+cases=tests/cases/near_count
 cores=${CHECK_CORES:-0-3}
-limit=${ECO_BENCH_LIMIT:-1800}
-work=${CHECK_BUILD:-build/checks}/eco_bench_cases
+limit=${NEAR_COUNT_LIMIT:-1800}
+work=${CHECK_BUILD:-build/checks}/near_count_cases
 rm -rf "$work"
 mkdir -p "$work"
 work=$(cd "$work" && pwd)

@@ -1,19 +1,29 @@
 # ============================================================================
-# near_count_input.tcl : one input of the near-count adder on a wrong net
+# near_count_flipped.tcl : one near-count register bit taken inverted
 # ============================================================================
 
-# The full adder of bit 1 of near_count + taken was copied in by the ECO.
-# Its taken[1] input is moved to the net of its near_count[1] input, so bit 1
-# of the sum is wrong whenever the two differ.
-set block  [ord::get_db_block]
-set adder  [$block findInst eco__35405_]
-if {$adder eq "NULL"} { error "no copied adder eco__35405_" }
-set moved  [$adder findITerm B]
-set target [[$adder findITerm CI] getNet]
-set before [$moved getNet]
-if {$target eq "NULL" || $before eq "NULL"} { error "eco__35405_ has an open input" }
-if {$target eq $before} { error "eco__35405_ B and CI share [$target getName]" }
+# The cell that drives the D pin of one bit of the near-pair count keeps its
+# inputs, and an inverter between it and the register flips what it stores.
+set block [ord::get_db_block]
+set flop  ""
+foreach inst [$block getInsts] {
+  if {[string match {u_near_counter.near_count\[1\]*} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    set flop $inst
+    break
+  }
+}
+if {$flop eq ""} { error "no register of u_near_counter.near_count\[1\]" }
+set net    [[$flop findITerm D] getNet]
+set output ""
+foreach iterm [$net getITerms] {
+  if {[$iterm isOutputSignal]} { set output $iterm }
+}
+if {$output eq ""} { error "[$net getName] has no driver" }
 
-$moved disconnect
-$moved connect $target
-puts "planted: [$adder getName] ([[$adder getMaster] getName]) B moved from [$before getName] to [$target getName]"
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] planted_inverter]
+set inner    [odb::dbNet_create $block planted_inner]
+$output disconnect
+$output connect $inner
+[$inverter findITerm A] connect $inner
+[$inverter findITerm Y] connect $net
+puts "planted: D of [$flop getName] inverted behind [[$output getInst] getName]"

@@ -1,5 +1,5 @@
 # ============================================================================
-# tile_aspect_square.sed : tile aspect ratio set to 1
+# tile_aspect_square.sed : tile die set square
 # ============================================================================
 
-s/^set aspect .*/set aspect       1.0/
+s/^set die_height .*/set die_height   119.664/
