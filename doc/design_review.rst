@@ -227,3 +227,82 @@ valid and the request kind together, so a response is never counted, and
 a count that took responses too would fail the bench comparison of E5. A
 ``START`` with a pass count of 0 begins no run and leaves the count as it
 was, which the model's tests show.
+
+4 Release 1.2
+=============
+
+The power recovery of release 1.2 on a new base was read against the
+requirements, the 1.1 RTL, flow, records and Liberty. The findings are
+listed below with the change made and the test or run that answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A power figure averaged over the whole workload run counts reset, the
+       1,024 loads, the register writes and the unload, which are more than
+       half of it, so stopping idle clocks between passes would count as
+       much as a saving in use.
+     - high
+     - Both levels measure power over the stream alone, from the clk edge
+       that takes the first atom to the one that takes the last. The
+       workload run prints them as ``stream_start_ns`` and
+       ``stream_end_ns``, and the limits of both levels name the run and
+       both figures. Release 1.1 is measured again on that window.
+     - Sign-off power check of 1.1 and 1.2 at both levels on the window,
+       and the same analysis on the cluster run at its busiest tile
+       (``runs/power.rst``).
+   * - P2
+     - A target on the top's whole power counts the SRAMs, whose Liberty
+       charges every clock edge whatever the enable, so no lever moves their
+       24.8 mW, and 10% on the tiles and the top's cells left the top short
+       of a 10% total.
+     - high
+     - The targets are 10% on each level's own logic: the tile's power, and
+       the top's power less its macros. A saving from a gated SRAM clock
+       rests on the SRAM model and is reported apart as an estimate.
+     - Power goals of both sign-off configurations and the split in the
+       power record.
+   * - P3
+     - The tile's outline came from its cell area at 58% in placement
+       steps, so spare cells or RTL growth of under 1% move the tile by a
+       width step, and the top, built from the tile's size, past its die
+       area goal.
+     - high
+     - Both floorplans take release 1.1's die and core as fixed values. The
+       tile's floorplan stops when the cells fill the core more than 1.5
+       points from 58%, and the top's when the tiles and spine no longer
+       fill its die as before. Spare cells are about 0.5% of the cells.
+     - Floorplan and scan check (utilization, aspect, die) and the die-area
+       goals of both levels.
+   * - P4
+     - Smaller clock trees and moved gates shift the mean clock arrival at
+       the port registers that the chip is balanced to (515, 401 and 337 ps
+       at SS, TT and FF), and sign-off judges port skew only about the
+       block's own mean.
+     - medium
+     - The mean arrival stays within 5 ps of release 1.1's at each corner,
+       trimmed at the trunk, or the change is published as an integration
+       change.
+     - Arrival check of the project on the hand-off constraints.
+   * - P5
+     - The levers first ranked (clock gating of tables, slots, window and
+       pipelines, and SRAM enables) were already in 1.1, and leakage is a
+       few tenths of a milliwatt a tile at TT.
+     - medium
+     - The clock trees and the top's buffers lead the levers, with a
+       budget in milliwatts set from the analysis before any change.
+     - The ranked causes and budget of the power record, and the figure
+       after each lever.
+
+Lesser points were taken in as well. The 1.1 patch flow, which breaks at the
+merged head, is retired there. Recovery after route works to the flow's own
+timing with margin, since sign-off reads about 11 ps more setup than flat
+timing needs. A power-only enable may leave a mutant that the proof cannot
+settle, and spare flops, if any, stay out of the scan chains.

@@ -140,3 +140,50 @@ to the release run, since they record no figure.
   side there.
 * The patch is found by random simulation. Equivalence, in sign-off and in
   ``make equiv-eco``, is what proves it; a wrong match would fail there.
+
+7 Flat Setup Path of Release 1.1
+================================
+
+Flat setup slack fell from +16.5 ps in 1.0 to +5.1 ps in 1.1. The flat
+timing check was run again in a clone at commit 8540160 on the rebuilt 1.0
+top and on the ECO'd top, each with the routed tile at all eight tiles
+(``make check-flat-timing`` with ``FLAT_TOP`` set to each build and
+``FLAT_SESSIONS="SS:func FF:func"``). It read +5.1 and +16.5 ps of setup at
+SS and +6.8 and +6.2 ps of hold at FF, as the release runs did, and the
+worst paths were then split from ``report_checks -format
+full_clock_expanded`` in the same sessions.
+
+The worst 1.1 path is new, not a base path that moved. It runs in the
+near-pair counter from ``u_near_counter.taken[0]`` to
+``u_near_counter.near_count[31]`` through the count's 32-bit add, and all 25
+of its gates were copied from the patched synthesis. Its logic depth limits
+it: cells take 839.6 ps over 26 stages and wires 7.9 ps. The clock costs a
+further 9.9 ps, because the launching and capturing registers hang on two
+of the ECO's own leaf buffers (``eco_clock_4`` and ``eco_clock_3``) whose
+branches part about 200 ps above them, so the 5% derates act on both
+unshared branches and pessimism removal gives back only the shared trunk's
+40.7 ps. The 1.0 worst path, ``force_out_ready`` into a clock gate of the
+east queue, moved only from +16.5 to +15.2 ps, because the port constraints
+time its input delay from another reference register in 1.1 (550.7 against
+549.3 ps). Paths inside the tiles kept their slack, with clock arrivals
+within 0.3 ps of 1.0.
+
+The worst setup paths at SS are listed below (ps).
+
+======================================================  =======  ======  =====  =====  ======
+Path                                                    Release  Slack   Depth  Cells  Wires
+======================================================  =======  ======  =====  =====  ======
+``taken[0]`` to ``near_count[31]``                      1.1      +5.1    26     839.6  7.9
+``taken[0]`` to ``near_count[30]``                      1.1      +6.7    26     838.0  8.1
+``force_out_ready`` to the east queue's entry-0 gate    1.0      +16.5   7      163.9  21.1
+``force_out_ready`` to the east queue's entry-0 gate    1.1      +15.2   7      163.9  21.1
+``u_tile_7`` narrow stage 6 to 7 (``s7_g[24]``)         both     +17.8   26     813.2  3.3
+======================================================  =======  ======  =====  =====  ======
+
+Hold at FF stays on the same base path in both releases,
+``u_reduction.u_east.u_output.data_out[24]`` to ``force_out_data[24]``, and
+its 0.6 ps gain comes from the output delay's reference register. No ECO
+path is among the five worst hold paths. Shift mode, the TT corner and the
+sign-off command's own timing were not run for this comparison. The flat
+check placed its sessions on ``CHECK_CORE_PAIRS`` (cores 0 to 3 unless set)
+rather than on ``CHECK_CORES``, so these runs set it by hand.

@@ -14,9 +14,9 @@ FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-checks: equiv-top check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt check-ir \
+checks: equiv-top check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt check-ir check-pins \
         check-handoff
-test-checks: test-equiv-top test-check-floorplan test-check-scan-shift test-check-reset-x test-check-ir
+test-checks: test-equiv-top test-check-floorplan test-check-scan-shift test-check-reset-x test-check-ir test-check-pins
 
 # ----------------------------------------------------------------------------
 # Floorplans and scan chains of both levels
@@ -222,3 +222,40 @@ test-check-handoff:
 .PHONY: test-near-count
 test-near-count:
 	CHECK_CORES=$(CHECK_CORES) CHECK_BUILD=$(CHECK_BUILD) tests/checks/near_count_cases.sh rtl tb
+
+# ----------------------------------------------------------------------------
+# Abstract pins of both levels against release 1.1
+# ----------------------------------------------------------------------------
+# The chip's integration is kept, so the hand-off abstracts of both levels
+# must carry the released signal pins, shapes and outlines exactly.
+.PHONY: check-pins test-check-pins
+
+PINS_CASES := tests/cases/release_pins
+
+check-pins:
+	@failed=0; \
+	for level in pie_tile oolong_pie; do \
+	  python3 tests/checks/release_pins.py --lef build/handoff/$$level/$$level.lef --macro $$level \
+	    --reference $(PINS_CASES)/$$level.csv || failed=1; \
+	done; \
+	exit $$failed
+
+# Each planted fault of tests/cases/release_pins must fail its level
+test-check-pins:
+	@mkdir -p $(CHECK_BUILD)/pins
+	@failed=0; \
+	while read -r name level expression; do \
+	  case $$name in ''|'#'*) continue ;; esac; \
+	  sed "$$expression" build/handoff/$$level/$$level.lef > $(CHECK_BUILD)/pins/$$name.lef; \
+	  if cmp -s build/handoff/$$level/$$level.lef $(CHECK_BUILD)/pins/$$name.lef; then \
+	    echo "$$name: not planted"; failed=1; \
+	  elif python3 tests/checks/release_pins.py --lef $(CHECK_BUILD)/pins/$$name.lef --macro $$level \
+	       --reference $(PINS_CASES)/$$level.csv > $(CHECK_BUILD)/pins/$$name.txt 2>&1; then \
+	    echo "$$name: missed"; failed=1; \
+	  elif grep -q "^FAIL  pins.$$level" $(CHECK_BUILD)/pins/$$name.txt; then \
+	    echo "$$name: caught"; \
+	  else \
+	    echo "$$name: no verdict"; failed=1; \
+	  fi; \
+	done < $(PINS_CASES)/cases.txt; \
+	exit $$failed
