@@ -57,7 +57,8 @@ $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.stamp
 	  > /dev/null || { tail -20 $(TILE_BUILD)/floorplan.log; exit 1; }
 
 $(TILE_BUILD)/place.stamp: $(TILE_BUILD)/floorplan.odb flow/pie_tile/place.tcl \
-                           flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl $(TILE_SETUP) FORCE
+                           flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl flow/lib/spare_cells.tcl \
+                           $(TILE_SETUP) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT))
 
 $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp

@@ -501,3 +501,72 @@ spine leaf adds its delay to their insertion and breaks the insertion and
 skew limits of section 8. Their paths are repaired for setup and hold on
 parasitics extracted from the routed layout, with every cell of 1.0 held
 in place and size.
+
+12 Release 1.2
+==============
+
+Release 1.2 is a new base of both levels with the function, register map
+and cycle behaviour of release 1.1, built to draw less power at the same
+frequency, outline, pins and clock arrival. ``ID`` stays 0x50494502.
+
+12.1 Power window
+-----------------
+
+Power is judged over the stream of the workload run, from the ``clk`` edge
+that takes the first atom at the west port to the edge that takes the last
+atom of the run's last pass. The bench prints the two times as ``FIGURE
+stream_start_ns`` and ``FIGURE stream_end_ns`` for the first run of every
+test. Reset, the loads, the register writes and the unload lie outside the
+window. Each level's own logic draws at least 10% less than release 1.1 on
+that window: the tile's power (tile 0 of the top's workload), and the top's
+power less that of its tiles and SRAMs. The SRAM's Liberty charges its clock
+pin on every edge whatever the enable, so a saving there rests on the model,
+is reported apart as an estimate and counts toward neither target.
+
+12.2 Outlines, pins and clock arrival
+-------------------------------------
+
+Both floorplans take release 1.1's die and core as fixed values: the tile
+119.664 by 179.280 um with its core 117.504 by 176.040 um, and the top
+517.104 by 468.720 um. The tile's cells must fill its core within 1.5
+points of 58%. The signal pins of both abstracts, their shapes and the
+tile's pin order are release 1.1's. The mean ``clk`` arrival at the top's
+port registers stays within 5 ps of 515, 401 and 337 ps at SS, TT and FF.
+
+12.3 Spare cells
+----------------
+
+Each tile and the spine carry groups of spare gates for a later metal-only
+ECO. A group holds the ten LVT cells below, placed in a line on one row.
+Every input of the group is tied low by the group's own tie cell, every
+output is left open, and every cell is marked dont_touch. There are no
+spare flops.
+
+=========================  =====  ===============================
+Cell                       Count  Use
+=========================  =====  ===============================
+``INVx2_ASAP7_75t_L``      2      inversion, a weak buffer pair
+``NAND2x1_ASAP7_75t_L``    2      two-input logic
+``NOR2x1_ASAP7_75t_L``     2      two-input logic
+``AOI22x1_ASAP7_75t_L``    1      a mux or four-input term
+``OAI22x1_ASAP7_75t_L``    1      a mux or four-input term
+``BUFx2_ASAP7_75t_L``      1      a buffer or delay
+``TIELOx1_ASAP7_75t_L``    1      the group's tied input level
+=========================  =====  ===============================
+
+The groups stand on a regular grid after global placement, as below.
+Detailed placement moves each cell to the nearest legal site.
+
+=========  ==============================  ======  ======  ==============
+Level      Region                          Grid    Groups  Cells
+=========  ==============================  ======  ======  ==============
+Tile       the whole core                  5 x 7   35      350
+Top        the spine between the SRAM      9 x 3   27      270
+           groups, clear of their halos
+=========  ==============================  ======  ======  ==============
+
+That is about 0.5% of each level's placed cells (70,674 in a tile and 53,685
+in the top's own logic in release 1.1). The flow stops if a level's spares
+fall outside 0.4% to 0.6% of the cells in its database at the point where
+they are added, taps counted. Utilization, power and every check count them.
+

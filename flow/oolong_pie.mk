@@ -13,7 +13,7 @@ TOP_VIEWS  := $(TOP_BUILD)/views/pie_tile.lef $(addprefix $(TOP_BUILD)/views/pie
 # The library files that the top's scripts source, so that a new picture or
 # netlist script starts no layout stage again
 TOP_LIB    := $(addprefix flow/lib/,views.tcl stages.tcl checks.tcl scan_stitch.tcl \
-                top_clock.tcl top_floorplan.tcl top_power.tcl top_scan.tcl)
+                top_clock.tcl top_floorplan.tcl top_power.tcl top_scan.tcl spare_cells.tcl)
 TOP_SETUP  := flow/oolong_pie/setup.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_VIEWS)
 TOP_ENV    := FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS)
 TOP_MODES  := constraints/oolong_pie.flow.sdc constraints/oolong_pie.func.sdc constraints/oolong_pie.shift.sdc

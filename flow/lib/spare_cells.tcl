@@ -2,7 +2,7 @@
 # spare_cells.tcl : spare gate groups for metal-only ECOs
 # ============================================================================
 
-# Group mix, name and master; the tie cell feeds every input of its group
+# Group mix by name and master
 set spare_mix {
   inv0  INVx2_ASAP7_75t_L
   inv1  INVx2_ASAP7_75t_L
@@ -14,11 +14,13 @@ set spare_mix {
   oai   OAI22x1_ASAP7_75t_L
   buf   BUFx2_ASAP7_75t_L
 }
+
+# One tie cell drives all 19 inputs of its group. Repair warns that the net
+# holds too many pins, and leaves it as dont_touch asks.
 set spare_tie      TIELOx1_ASAP7_75t_L
 set spare_tie_pin  L
 
-# Spares as a share of the level's other placed cells, taps counted and
-# blocks not
+# Share of the level's other placed cells, taps counted and blocks not
 set spare_share_min 0.004
 set spare_share_max 0.006
 
@@ -99,7 +101,7 @@ proc spare_spine_boxes {halo min_width} {
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-# The grid has columns x rows points at the centres of equal cells over the
+# The grid has columns x rows points at the centers of equal cells over the
 # bounding box of region_boxes (microns). A point outside the boxes, on a
 # block, its halo or a blockage, or off the rows is skipped. Each group is
 # laid in a line on the row under its point, for detailed placement to
@@ -161,7 +163,7 @@ proc place_spare_groups {prefix columns rows region_boxes} {
         continue
       }
 
-      # Cells in a line on the row, centred on the point
+      # Cells in a line on the row, centered on the point
       set bounds [$site_row getBBox]
       set site   [[$site_row getSite] getWidth]
       set start  [expr {$x - $group_width / 2}]

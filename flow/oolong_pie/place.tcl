@@ -5,6 +5,7 @@
 source flow/oolong_pie/setup.tcl
 source flow/lib/scan_stitch.tcl
 source flow/lib/top_scan.tcl
+source flow/lib/spare_cells.tcl
 
 read_top_views
 read_db $build/pdn.odb
@@ -47,6 +48,9 @@ set_opt_config -area_per_period 10
 
 buffer_ports
 global_placement -timing_driven -incremental -density $place_density
+
+# Spare groups in the spine, out of the SRAM pin channels
+place_spare_groups top 9 3 [spare_spine_boxes $sram_halo 20]
 
 estimate_parasitics -placement
 repair_design

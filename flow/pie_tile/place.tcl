@@ -5,6 +5,7 @@
 source flow/pie_tile/setup.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/scan_stitch.tcl
+source flow/lib/spare_cells.tcl
 
 read_asap7_views $libraries
 read_db $build/floorplan.odb
@@ -28,6 +29,9 @@ puts "scan chains: [scan_stitch $scan_chains scan_in scan_out]"
 # ----------------------------------------------------------------------------
 buffer_ports
 global_placement -timing_driven -incremental -density $place_density
+
+# Spare groups over the whole core
+place_spare_groups tile 5 7 [list [ord::get_core_area]]
 
 estimate_parasitics -placement
 repair_design
