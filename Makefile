@@ -69,7 +69,8 @@ $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp
 # Tile clock tree, routing and fill
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and writes its own, with a
-# DEF beside it; final also writes the extracted parasitics.
+# DEF beside it. The ECO stage recovers power on the routed tile, and final
+# fills it and writes the extracted parasitics.
 cts-tile: $(TILE_BUILD)/cts.odb
 groute-tile: $(TILE_BUILD)/groute.odb
 route-tile: $(TILE_BUILD)/final.odb
@@ -86,7 +87,8 @@ endef
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb flow/lib/scan_stitch.tcl))
 $(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb))
-$(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb))
+$(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb))
+$(eval $(call tile_stage,final,$(TILE_BUILD)/eco.odb))
 
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb ;
 

@@ -5,7 +5,7 @@
 source flow/pie_tile/setup.tcl
 
 read_asap7_views $libraries $corners
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 
