@@ -19,7 +19,8 @@ foreach gate [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R"] {
 }
 
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
-  -max_skew $clock_skew -apply_ndr root_only -sink_clustering_max_diameter $leaf_diameter
+  -max_skew $clock_skew -apply_ndr root_only -max_slew $leaf_slew \
+  -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter
 
 # Chains by clock leaf
 puts "scan links between leaves: [scan_restitch $scan_chains scan_in scan_out]"

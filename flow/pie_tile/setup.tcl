@@ -68,17 +68,29 @@ set scan_chains   8
 set corners        {SS FF}
 set clock_gate     ICGx4_ASAP7_75t_SL
 set clock_root     BUFx12f_ASAP7_75t_SL
-set clock_buffers  {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_skew     30.0
+
+# The tree's power is mostly its buffers' internal power, which follows
+# their size, and the switching of the leaf nets. With the smaller sizes the
+# tree fits each driver to its load, and most leaves get an x4 or x6. LVT
+# leaves drew about as much and put the latest register 13 to 20 ps later,
+# which would move the tile's timing view, so the tree stays SLVT.
+set clock_buffers  {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                    BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # Hold inside the tile reads 4 to 6 ps worse in flat timing of both levels
 # than alone, so repair keeps that much in hand.
 set hold_margin    6.0
 
-# A gated group's flops lie far apart, and leaves that spanned up to 114 um
-# reached 67 ps of clock slew at TT once routed. Leaves of 45 um at most
-# took the tree's skew at global route from 71 to 59 ps for 286 buffers.
-set leaf_diameter  45
+# Leaves are sized to the clock slew limit of 60 ps at TT, with margin for
+# routing. A gated group's flops lie far apart, and leaves that spanned up to
+# 114 um reached 67 ps once routed. Leaves of 45 um on x12 drivers read only
+# 29 ps routed. Aimed at 45 ps at SS, with up to 40 registers within 70 um,
+# the smaller drivers read 41 ps routed. Their earliest register then came
+# 11 ps sooner at SS, which widened the routed skew by as much.
+set leaf_slew      45.0
+set leaf_size      40
+set leaf_diameter  70
 
 # ----------------------------------------------------------------------------
 # Routing
