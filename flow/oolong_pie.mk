@@ -102,6 +102,9 @@ $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb))
 $(eval $(call top_stage,final,$(TOP_BUILD)/route.odb))
 
+# The global route's repair also reads the layout tool's settings
+$(TOP_BUILD)/groute.stamp: tools/top_repair.tcl
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------

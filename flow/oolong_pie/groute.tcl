@@ -97,7 +97,8 @@ close $file
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+source tools/top_repair.tcl
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

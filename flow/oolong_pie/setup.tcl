@@ -133,6 +133,10 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set layer_adjustment 0.25
 
+# Repair keeps half of each slew limit in hand, so that the long nets of
+# the spine have edges of 160 ps at most at SS
+set repair_slew_margin 50
+
 # Row fill keeps each flavour's implant, so every flavour has its own
 set fill_cells {}
 foreach flavour {L SL R} {
