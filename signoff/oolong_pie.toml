@@ -28,6 +28,34 @@ build = "sed -i -f tests/cases/near_count/start_not_clearing.sed rtl/pie_near_co
 fails = "bench"
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+# The top's own logic, its power less that of the tiles and SRAMs, drew
+# 33.78 mW over the workload's stream in release 1.1 (its own layout
+# measured with this bench and window), so 1.2 draws at most 90% of it.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 30.40
+
+# The chip is balanced to release 1.1's mean clk arrival at the port
+# registers, 515, 401 and 337 ps at SS, TT and FF, within 5 ps.
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.510
+max = 0.520
+
+[[goal]]
+figure = "clock_arrival_clk_func_TT_ns"
+min = 0.396
+max = 0.406
+
+[[goal]]
+figure = "clock_arrival_clk_func_FF_ns"
+min = 0.332
+max = 0.342
+
+# ----------------------------------------------------------------------------
 # Modes, macros and ports
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -63,3 +63,13 @@ names = ["test_mode",
          "broadcast_data[117]", "broadcast_data[118]", "broadcast_data[119]", "broadcast_data[120]",
          "xbar_in_data[96]", "xbar_in_data[97]"]
 reason = "no load by design: a test control the tile does not need, reserved broadcast bits and zero leg-word bits"
+
+# ----------------------------------------------------------------------------
+# Power goal of release 1.2
+# ----------------------------------------------------------------------------
+# Release 1.1's tile drew 25.13 mW over the workload's stream (its own layout
+# measured with this bench and window), so 1.2 draws at most 90% of it.
+[[goal]]
+figure = "power_mw"
+max = 22.61
+
