@@ -245,8 +245,11 @@ module pie_filter
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_pair
     pie_pair_test u_pair_test (
+      .clk            (clk),
+      .scan_en        (scan_en),
       .clk_s2         (clk_s2),
       .clk_s3         (clk_s3),
+      .valid_s2       (valid_s2),
       .atom_position  (position_s1),
       .atom_padding   (padding_s1),
       .atom_index     (index_s1),

@@ -11,8 +11,11 @@ module pie_pair_test
   localparam int SUM_W     = FACE_W + 1,
   localparam int MARGIN_W  = FACE_W + 2
 ) (
+  input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          clk_s2,
   input  logic                          clk_s3,
+  input  logic                          valid_s2,
 
   // Stage 1: streamed atom and stored slot
   input  logic [2:0][COORD_W-1:0]       atom_position,
@@ -121,23 +124,42 @@ module pie_pair_test
 
   assign manhattan = (!margin[MARGIN_W-1] && margin != '0) || (margin == '0 && index_lower_s2);
 
+  // The cutoff is compared here, a stage ahead of its use, so that the
+  // pair's words load only for a kept pair. Cutoff and near radius change
+  // only while no pass is active, so a pair in flight meets one value.
+  logic take_pair;
+
+  assign take_pair = candidate_s2 && manhattan && coarse_sq < cutoff_sq;
+
   // --------------------------------------------------------------------------
   // Stage 3 registers
   // --------------------------------------------------------------------------
   logic [RADIUS_SQ_W-1:0] coarse_sq_s3;
-  logic                   assigned_s3;
+  logic                   kept_s3;
+  logic                   clk_pair;
+
+  pie_clock_gate u_gate_pair (
+    .clk         (clk),
+    .enable      (valid_s2 && take_pair),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pair)
+  );
 
   always_ff @(posedge clk_s3) begin
     coarse_sq_s3 <= coarse_sq;
-    assigned_s3  <= candidate_s2 && manhattan;
-    difference   <= diff_s2;
-    charge       <= charge_s2;
+    kept_s3      <= take_pair;
+  end
+
+  // The words of a pair that is not kept are never read
+  always_ff @(posedge clk_pair) begin
+    difference <= diff_s2;
+    charge     <= charge_s2;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: cutoff and near split
+  // Stage 3: near split
   // --------------------------------------------------------------------------
-  assign kept = assigned_s3 && coarse_sq_s3 < cutoff_sq;
-  assign near = kept && coarse_sq_s3 < near_sq;
+  assign kept = kept_s3;
+  assign near = kept_s3 && coarse_sq_s3 < near_sq;
 
 endmodule
