@@ -22,6 +22,10 @@ set sram_keep_out       2.0
 set sram_end_reach      10.0
 set clk_corner_reach    10.0
 
+# Spare groups of ten cells each: tile, top
+set spare_groups        {tile 35 top 27}
+set spare_mix           {INVx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 BUFx2 1 TIELOx1 1}
+
 # The reset synchronizers have no scan twin and stay out of the chains
 set top_exclusions {
   {u_reset_sync.stage_[12]*}
@@ -195,6 +199,56 @@ proc is_flop {master} {
 
 proc is_scan_flop {master} {
   expr {[is_flop $master] && [$master findMTerm SI] ne "NULL"}
+}
+
+# Spare groups of a level: the mix, tied inputs, open outputs, no flop and
+# no cell on a scan chain. A DEF does not carry dont_touch, so that is not
+# read here.
+proc spares {block prefix} {
+  global spare_groups spare_mix chain_of
+  set groups {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp "^spare_${prefix}_(\\d+_\\d+)_" $name -> group]} continue
+    set master [$inst getMaster]
+    regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} kind
+    dict lappend groups $group $kind
+    if {[is_flop $master]} { lappend faults "$name is a flop" }
+    if {[info exists chain_of($name)]} { lappend faults "$name is on a scan chain" }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+          }
+        }
+        if {!$tied} { lappend faults "$name/[[$iterm getMTerm] getName] is not tied low" }
+      } elseif {$kind ne "TIELOx1" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend faults "$name/[[$iterm getMTerm] getName] drives a load"
+      }
+    }
+  }
+  set want [dict get $spare_groups $prefix]
+  dict for {group kinds} $groups {
+    set count [dict create]
+    foreach kind $kinds { dict incr count $kind }
+    foreach {kind number} $spare_mix {
+      if {![dict exists $count $kind] || [dict get $count $kind] != $number} {
+        lappend faults "group $group does not hold $number $kind"
+      }
+    }
+    if {[llength $kinds] != [tcl::mathop::+ {*}[dict values [dict create {*}$spare_mix]]]} {
+      lappend faults "group $group holds [llength $kinds] cells"
+    }
+  }
+  if {[dict size $groups] != $want} { lappend faults "[dict size $groups] groups, $want wanted" }
+  set figure "[dict size $groups] groups of [expr {[llength $spare_mix] / 2}] kinds, [llength [concat {*}[dict values $groups]]] cells"
+  if {[llength $faults]} { append figure "; [llength $faults] faults, first: [lindex $faults 0]" }
+  list [expr {![llength $faults]}] $figure
 }
 
 # A cell with one signal input and one output passes the chain on
@@ -638,6 +692,10 @@ check "tile.scan.domains" {
   chain_domains [use_def $tile_def] $tile_pairs [lrepeat $tile_chains clk]
 }
 
+check "tile.spares" {
+  spares [use_def $tile_def] tile
+}
+
 # ============================================================================
 # Top
 # ============================================================================
@@ -953,6 +1011,10 @@ check "top.scan.balance" {
 
 check "top.scan.domains" {
   chain_domains [use_def $top_def] $top_pairs $top_clocks
+}
+
+check "top.spares" {
+  spares [use_def $top_def] top
 }
 
 # Port pair 8t+c serves chain c of tile t, through repeaters only
