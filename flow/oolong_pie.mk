@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: views-top synth-top floorplan-top pdn-top ir-top place-top image-top ci-flow-top \
-        cts-top groute-top route-top final-top gds-top sources-top
+        cts-top groute-top route-top eco-top final-top gds-top sources-top
 
 TOP        := oolong_pie
 TOP_BUILD  := build/oolong_pie
@@ -27,6 +27,7 @@ place-top: $(TOP_BUILD)/place.odb
 cts-top: $(TOP_BUILD)/cts.odb
 groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/oolong_pie.gds
 sources-top: signoff/oolong_pie.sources.toml
@@ -100,7 +101,8 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb))
-$(eval $(call top_stage,final,$(TOP_BUILD)/route.odb))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb flow/lib/recovery.tcl))
+$(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb))
 
 # The global route's repair also reads the layout tool's settings
 $(TOP_BUILD)/groute.stamp: tools/top_repair.tcl

@@ -6,7 +6,7 @@ source flow/oolong_pie/setup.tcl
 source flow/lib/top_clock.tcl
 
 read_top_corners
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

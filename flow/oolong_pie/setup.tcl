@@ -38,8 +38,9 @@ proc read_top_views {} {
 
 # Behind the tree, each stage times a slow and a fast corner, so that hold
 # is repaired where it is shortest. The SRAM's typical view serves both,
-# under its 10% derate.
-proc read_top_corners {} {
+# under its 10% derate. The recovery stage adds the typical corner, at
+# which it prices power.
+proc read_top_corners {{corners {slow SS fast FF}}} {
   global libraries sram tile_lef build
   set platform $::env(PLATFORM_DIR)
   set names    {L LVT SL SLVT R RVT}
@@ -52,8 +53,8 @@ proc read_top_corners {} {
   read_lef $platform/lef/$sram.lef
   read_lef $tile_lef
 
-  define_corners slow fast
-  foreach corner {slow fast} tag {SS FF} {
+  define_corners {*}[dict keys $corners]
+  dict for {corner tag} $corners {
     foreach {flavour kinds} [concat {*}$libraries] {
       foreach kind $kinds {
         set stem $platform/lib/NLDM/asap7sc7p5t_${kind}_[dict get $names $flavour]_${tag}_nldm_[dict get $dates $kind]
