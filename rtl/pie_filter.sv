@@ -249,6 +249,7 @@ module pie_filter
       .scan_en        (scan_en),
       .clk_s2         (clk_s2),
       .clk_s3         (clk_s3),
+      .valid_s1       (valid_s1),
       .valid_s2       (valid_s2),
       .atom_position  (position_s1),
       .atom_padding   (padding_s1),

@@ -15,6 +15,7 @@ module pie_pair_test
   input  logic                          scan_en,
   input  logic                          clk_s2,
   input  logic                          clk_s3,
+  input  logic                          valid_s1,
   input  logic                          valid_s2,
 
   // Stage 1: streamed atom and stored slot
@@ -88,16 +89,33 @@ module pie_pair_test
   // --------------------------------------------------------------------------
   // Stage 2 registers
   // --------------------------------------------------------------------------
+  // Every stage-2 figure of a pair meets candidate_s2 before it is used, so
+  // the operands load only for a candidate through a clock gate of their
+  // own, and hold their value for any other pair.
   logic [2:0][COARSE_W-1:0]    coarse_s2;
   logic                        candidate_s2;
   logic [2:0][DIFF_FULL_W-1:0] diff_s2;
   logic [SUM_W-1:0]            face_sum_s2;
   logic                        index_lower_s2;
   logic [CHARGE_W-1:0]         charge_s2;
+  logic                        operand_load;
+  logic                        clk_operand;
+
+  assign operand_load = valid_s1 && candidate;
+
+  pie_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operand)
+  );
 
   always_ff @(posedge clk_s2) begin
+    candidate_s2 <= candidate;
+  end
+
+  always_ff @(posedge clk_operand) begin
     coarse_s2      <= coarse;
-    candidate_s2   <= candidate;
     face_sum_s2    <= face_sum;
     index_lower_s2 <= index_lower;
     charge_s2      <= slot_charge;
@@ -161,5 +179,12 @@ module pie_pair_test
   // --------------------------------------------------------------------------
   assign kept = kept_s3;
   assign near = kept_s3 && coarse_sq_s3 < near_sq;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // A candidate in stage 2 found its operands loaded in the cycle before
+  operands_loaded : assert property (@(posedge clk)
+    valid_s2 && candidate_s2 |-> $past(operand_load));
 
 endmodule

@@ -131,20 +131,15 @@ module pie_window
   end
 
   // Entries and sums see their selects as register outputs, so that the long
-  // decode of a tag stays out of the stage 2 adders.
-  logic                              clk_group;
+  // decode of a tag stays out of the stage 2 adders. The totals of a result
+  // are read only where its group_first or group_target bit is set, which
+  // needs the result valid, so each result's totals load through a clock
+  // gate of their own only when it is valid.
   logic [RESULTS-1:0][ENTRIES-1:0]   group_entry;
   logic [RESULTS-1:0]                group_first;
   logic [RESULTS-1:0][TARGETS-1:0]   group_target;
   logic [RESULTS-1:0][PARTIAL_W-1:0] group_entry_total;
   logic [RESULTS-1:0][PARTIAL_W-1:0] group_target_total;
-
-  pie_clock_gate u_gate_group (
-    .clk         (clk),
-    .enable      (|result_valid),
-    .test_enable (scan_en),
-    .gated_clk   (clk_group)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,11 +153,24 @@ module pie_window
     end
   end
 
-  always_ff @(posedge clk_group) begin
-    for (int i = 0; i < RESULTS; i++) begin
+  for (genvar i = 0; i < RESULTS; i++) begin : g_group
+    logic clk_group;
+
+    pie_clock_gate u_gate_group (
+      .clk         (clk),
+      .enable      (result_valid[i]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_group)
+    );
+
+    always_ff @(posedge clk_group) begin
       group_entry_total[i]  <= subset_total[same_entry[i]];
       group_target_total[i] <= subset_total[same_target[i]];
     end
+
+    // A total is read only in the cycle after its result loaded it
+    group_totals_loaded : assert property (@(posedge clk) disable iff (!rst_n)
+      group_first[i] || (|group_target[i]) |-> $past(result_valid[i]));
   end
 
   // --------------------------------------------------------------------------
