@@ -23,7 +23,6 @@ module pie_crossbar
   logic [TILES-1:0]              switch_valid;
   logic [TILES-1:0][LEG_W-1:0]   switch_data;
   logic [TILES-1:0]              is_request;
-  logic [TILES-1:0]              may_take;
   logic [TILES-1:0]              leg_free;
   logic [LEG_INDEX_W-1:0]        request_rank [TILES];
   logic [LEG_INDEX_W-1:0]        free_rank [TILES];
@@ -107,14 +106,6 @@ module pie_crossbar
   // Requests loaded into the center registers, for the near-pair count
   assign request = is_request;
 
-  // The switch register of a leg is clocked whenever a word may reach it,
-  // which is known from the center registers long before the allocation.
-  always_comb begin
-    for (int l = 0; l < TILES; l++) begin
-      may_take[l] = (|is_request) || !leg_free[l];
-    end
-  end
-
   always_comb begin
     for (int l = 0; l < TILES; l++) begin
       select_valid[l] = |select[l];
@@ -128,6 +119,9 @@ module pie_crossbar
   // --------------------------------------------------------------------------
   // Edge 2: switch registers, edge 3: center out-leg registers
   // --------------------------------------------------------------------------
+  // A switch register loads only the word that the allocation gives its leg.
+  // Its value is read only by the out-leg register, which loads only where
+  // switch_valid is set, that is in the cycle after such a word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       switch_valid <= '0;
@@ -144,7 +138,7 @@ module pie_crossbar
     ) u_switch (
       .clk      (clk),
       .scan_en  (scan_en),
-      .enable   (may_take[l]),
+      .enable   (select_valid[l]),
       .data_in  (select_data[l]),
       .data_out (switch_data[l])
     );
@@ -208,6 +202,9 @@ module pie_crossbar
 
     one_response : assert property (@(posedge clk) disable iff (!rst_n)
       responses_to(LEG_INDEX_W'(l), out_valid, out_data) <= 1);
+
+    switch_holds_word : assert property (@(posedge clk) disable iff (!rst_n)
+      switch_valid[l] |-> switch_data[l] == $past(select_data[l]));
   end
 
 endmodule
