@@ -53,17 +53,100 @@ set clock_cells [clock_tree_cells clk]
 puts "eco: [dict size $clock_cells] clock tree cells held"
 
 # ----------------------------------------------------------------------------
+# Repair on the routed tile
+# ----------------------------------------------------------------------------
+# A repair's cells are legalized with every other cell locked, and the nets
+# on their pins are routed again; the new wires are then extracted. Returns
+# the cells placed, the nets routed again and the router's markers.
+proc repair_routed {args} {
+  global block signal_layers clock_layers route_passes build bottom_layer top_layer rules corners power_corner
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental -allow_congestion
+  set base_masters {}
+  foreach inst [$block getInsts] {
+    dict set base_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing {*}$args
+
+  set moved {}
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_masters $name] || [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+      lappend moved $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst
+    }
+  }
+  foreach inst $held { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement
+
+  set touched {}
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [llength $moved] cells placed, [dict size $touched] nets routed again"
+  global_route -end_incremental -allow_congestion
+
+  set markers 0
+  for {set pass 1} {$pass <= $route_passes} {incr pass} {
+    detailed_route -output_drc $build/eco.drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    set in [open $build/eco.drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    puts "eco: route pass $pass, $markers markers"
+    if {!$markers} break
+  }
+
+  extract_parasitics -ext_model_file $rules
+  write_spef $build/eco.spef
+  foreach corner [string tolower [concat $corners $power_corner]] {
+    read_spef -corner $corner $build/eco.spef
+  }
+  list [llength $moved] [dict size $touched] $markers
+}
+
+set original_masters {}
+foreach inst [$block getInsts] {
+  dict set original_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set moved   0
+set touched 0
+set markers 0
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+# The route stage times its wires its own way. Where this extraction reads
+# setup at SS under the floor, repair mends it before any swap.
+set setup_repaired [expr {[worst_slack -max -scene $setup_scene] < $setup_floor}]
+if {$setup_repaired} {
+  lassign [repair_routed -setup -setup_margin $setup_floor -hold_margin $hold_margin] moved touched markers
+  print_figures "repaired" [design_figures]
+}
+
+# Swaps keep what the repair reached, where it stopped short of the floor
+set setup_floor [expr {min($setup_floor, [worst_slack -max -scene $setup_scene])}]
+
+# ----------------------------------------------------------------------------
 # Threshold voltage
 # ----------------------------------------------------------------------------
 # SLVT cells go to their LVT twin, which has the same footprint and pins, so
 # no wire changes. Sizes stay: stepping buffers down as well saved another
 # 0.02 mW of the TT estimate in a trial, and routing their 2,381 nets again
 # took FF hold to 3.1 ps.
-set original_masters {}
-foreach inst [$block getInsts] {
-  dict set original_masters [$inst getName] [[$inst getMaster] getName]
-}
-
 set lvt_twins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -80,68 +163,17 @@ print_figures "vt swap" [design_figures]
 # Hold
 # ----------------------------------------------------------------------------
 # The swaps are held to the hold margin, so this repair runs only if hold
-# still reads under it. Its cells are legalized with every other cell
-# locked, and the nets on their pins are routed again.
+# still reads under it.
 set hold_repaired [expr {[worst_slack -min] < $hold_margin}]
-set moved   {}
-set touched {}
-set markers 0
 set taken_back {}
 if {$hold_repaired} {
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  global_route -start_incremental -allow_congestion
-  set base_masters {}
-  foreach inst [$block getInsts] {
-    dict set base_masters [$inst getName] [[$inst getMaster] getName]
-  }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor
-
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $base_masters $name] || [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
-      lappend moved $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend held $inst
-    }
-  }
-  foreach inst $held { $inst setPlacementStatus LOCKED }
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  check_placement
-
-  foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: [llength $moved] cells placed, [dict size $touched] nets routed again"
-  global_route -end_incremental -allow_congestion
-
-  for {set pass 1} {$pass <= $route_passes} {incr pass} {
-    detailed_route -output_drc $build/eco.drc.rpt \
-      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-    set in [open $build/eco.drc.rpt]
-    set markers [regexp -all -line {^violation type:} [read $in]]
-    close $in
-    puts "eco: route pass $pass, $markers markers"
-    if {!$markers} break
-  }
+  lassign [repair_routed -hold -hold_margin $hold_margin -setup_margin $setup_floor] hold_moved hold_touched markers
+  incr moved $hold_moved
+  incr touched $hold_touched
 
   # The router also moves wires beside the rerouted nets. LVT cells that the
   # new wires leave under the setup floor go back to SLVT, which changes no
   # wire.
-  extract_parasitics -ext_model_file $rules
-  write_spef $build/eco.spef
-  foreach corner [string tolower [concat $corners $power_corner]] {
-    read_spef -corner $corner $build/eco.spef
-  }
   set slvt_masters {}
   foreach name $vt_swapped {
     set cell [sta::find_instance $name]
@@ -188,9 +220,10 @@ set report [open $build/eco.rpt w]
 puts $report [format "%-26s %d" "cells to LVT" $to_lvt]
 puts $report [format "%-26s %d" "cells resized" $resized]
 puts $report [format "%-26s %d" "LVT back after routing" [llength $taken_back]]
-puts $report [format "%-26s %d" "cells placed again" [llength $moved]]
+puts $report [format "%-26s %d" "cells placed again" $moved]
+puts $report [format "%-26s %s" "setup repair run" [expr {$setup_repaired ? "yes" : "no"}]]
 puts $report [format "%-26s %s" "hold repair run" [expr {$hold_repaired ? "yes" : "no"}]]
-puts $report [format "%-26s %d" "nets routed again" [dict size $touched]]
+puts $report [format "%-26s %d" "nets routed again" $touched]
 puts $report [format "%-26s %d" "router markers" $markers]
 puts $report ""
 puts $report [format "%-26s %10s %10s" "" before after]
