@@ -42,9 +42,10 @@ save_stage $build global
 # ----------------------------------------------------------------------------
 # Timing-driven placement and repair
 # ----------------------------------------------------------------------------
-# The spine's rows are mostly empty, so repair may spend area for slack
+# Repair keeps the tool's own price of area against slack. A price of 10,
+# for the spine's mostly empty rows, bought slack with buffers that drew
+# power over the workload's stream (Release 1.2 Power Recovery, section 3).
 set_effort high
-set_opt_config -area_per_period 10
 
 buffer_ports
 global_placement -timing_driven -incremental -density $place_density
