@@ -58,10 +58,163 @@ if {![info exists ::env(FLOW_PATCH)]} {
   puts "eco: [dict size $clock_cells] clock tree cells held"
 
   set original_masters {}
+  foreach inst [$block getInsts] {
+    dict set original_masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # --------------------------------------------------------------------------
+  # Clock tree and trunk
+  # --------------------------------------------------------------------------
+  # The tree builder drives the registers from SLVT buffers. Their LVT twins
+  # draw less and, having the same footprint and pins, change no wire. Each
+  # one put the registers behind it later, at SS by about three times as
+  # much as at FF, and the trunk's buffers, each in L or SL, move
+  # every register alike. A share of the tree's buffers, leaves first, and
+  # a flavour for each trunk buffer are chosen together to hold the mean
+  # clk arrival nearest to the chip's: 515, 401 and 337 ps at SS, TT and FF
+  # in sign-off. This stage's own extraction read the mean 14.2, 13.4 and
+  # 12.9 ps earlier than sign-off did on one build of the top (commit
+  # 3c22ee7, signoff --only clocks), so it aims that much lower, and stops
+  # if it misses by more than 4 ps.
+  set arrival_target {slow 500.8 fast 324.1 typ 387.6}
+  set arrival_limit  4.0
+  set tree_steps     10
+
+  proc clock_means {} {
+    set means {}
+    foreach corner {slow fast typ} { dict set means $corner [mean_clock_arrival clk $corner] }
+    return $means
+  }
+
+  # Late arrival of the rising clock edge at one pin, in ps
+  proc pin_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      error "eco: no clk arrival at [get_full_name $pin]"
+    }
+    return $late
+  }
+
+  proc print_means {label means} {
+    puts [format "eco: %-24s mean clk arrival %.1f / %.1f / %.1f ps at SS / TT / FF" $label \
+      [dict get $means slow] [dict get $means typ] [dict get $means fast]]
+  }
+
+  proc arrival_error {means} {
+    global arrival_target
+    set worst 0.0
+    dict for {corner target} $arrival_target {
+      set worst [expr {max($worst, abs([dict get $means $corner] - $target))}]
+    }
+    return $worst
+  }
+
+  # The tree's SLVT buffers off the trunk, those that drive a register or a
+  # clock gate first, each group in name order
+  set leaves {}
+  set inner {}
+  foreach name [lsort [dict keys $clock_cells]] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF*_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} continue
+    set leaf 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink isInputSignal] && ![dict exists $clock_cells [[$sink getInst] getName]]} { set leaf 1 }
+      }
+    }
+    if {$leaf} { lappend leaves $name } else { lappend inner $name }
+  }
+  set tree [concat $leaves $inner]
+  puts "eco: [llength $leaves] leaf and [llength $inner] inner SLVT clock buffers"
+
+  proc set_tree_lvt {count} {
+    global tree
+    foreach name $tree index [lsearch -all $tree *] {
+      set cell [sta::find_instance $name]
+      set master [get_property $cell ref_name]
+      set want [regsub {_S?L$} $master [expr {$index < $count ? "_L" : "_SL"}]]
+      if {$want ne $master} { replace_cell $cell $want }
+    }
+  }
+
+  # The mean at each share of the tree in LVT, with the trunk as built
+  set samples {}
+  for {set step 0} {$step <= $tree_steps} {incr step} {
+    set count [expr {int(round([llength $tree] * $step / double($tree_steps)))}]
+    set_tree_lvt $count
+    set means [clock_means]
+    lappend samples $count $means
+    print_means "$count of [llength $tree] in LVT" $means
+  }
+
+  # What each trunk choice moves, read at one register's clock pin
+  set trunk [lsort [lmap cell [get_cells clk_trunk*] { get_full_name $cell }]]
+  set probe [lindex [all_registers -clock_pins -rise_clock clk -edge_triggered] 0]
+  set trunk_base [dict create]
+  foreach name $trunk { dict set trunk_base $name [get_property [get_cells $name] ref_name] }
+  unset_dont_touch [get_cells $trunk]
+  proc set_trunk {choice} {
+    global trunk trunk_base
+    foreach name $trunk flavour $choice {
+      replace_cell [get_cells $name] [regsub {_(L|SL|R)$} [dict get $trunk_base $name] _$flavour]
+    }
+  }
+  set probe_base {}
+  foreach corner {slow fast typ} { dict set probe_base $corner [pin_arrival $probe $corner] }
+  set choices [list {}]
+  foreach name $trunk {
+    set longer {}
+    foreach choice $choices { foreach flavour {L SL} { lappend longer [concat $choice $flavour] } }
+    set choices $longer
+  }
+  set best_error 1e30
+  foreach choice $choices {
+    set_trunk $choice
+    set shift {}
+    foreach corner {slow fast typ} {
+      dict set shift $corner [expr {[pin_arrival $probe $corner] - [dict get $probe_base $corner]}]
+    }
+    foreach {count means} $samples {
+      set predicted {}
+      dict for {corner mean} $means { dict set predicted $corner [expr {$mean + [dict get $shift $corner]}] }
+      set error_ps [arrival_error $predicted]
+      if {$error_ps < $best_error} {
+        set best_error $error_ps
+        set best_choice $choice
+        set best_count $count
+      }
+    }
+  }
+  set_trunk $best_choice
+  set_tree_lvt $best_count
+  set_dont_touch [get_cells $trunk]
+  set tree_lvt $best_count
+  set means [clock_means]
+  print_means "trunk [join $best_choice /], $tree_lvt LVT" $means
+  if {[arrival_error $means] > $arrival_limit} {
+    error [format "eco: mean clk arrival %.1f / %.1f / %.1f ps, more than %.1f ps from %s" \
+      [dict get $means slow] [dict get $means typ] [dict get $means fast] $arrival_limit $arrival_target]
+  }
+
+  # The data swaps keep the setup floor and the hold that the clock step left
+  set clock_figures [design_figures]
+  print_figures clock $clock_figures
+  if {[dict get $clock_figures setup_ss] < $routed_setup || [dict get $clock_figures hold_all] < $routed_hold} {
+    error "eco: the clock step left setup or hold under the routed margins"
+  }
+  set setup_floor [expr {min($setup_floor, [dict get $clock_figures setup_ss])}]
+  set hold_floor  [expr {min($hold_floor, [dict get $clock_figures hold_all])}]
+
+  # --------------------------------------------------------------------------
+  # Data cells
+  # --------------------------------------------------------------------------
   set lvt_twins {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    dict set original_masters [$inst getName] $master
     if {![string match *_ASAP7_75t_SL $master] || ![may_change $inst]} continue
     set twin [regsub {_SL$} $master _L]
     if {[get_lib_cells -quiet */$twin] eq ""} continue
@@ -95,7 +248,12 @@ if {![info exists ::env(FLOW_PATCH)]} {
   close $out
 
   set report [open $build/eco.rpt w]
-  puts $report [format "%-26s %d" "cells to LVT" $to_lvt]
+  puts $report [format "%-26s %d" "cells changed" $to_lvt]
+  puts $report [format "%-26s %d" "clock buffers to LVT" $tree_lvt]
+  puts $report [format "%-26s %s" "trunk buffers" [join $best_choice /]]
+  puts $report [format "%-26s %d" "data cells to LVT" [llength $vt_swapped]]
+  puts $report [format "%-26s %.1f / %.1f / %.1f ps" "mean clk arrival" \
+    [dict get $means slow] [dict get $means typ] [dict get $means fast]]
   puts $report ""
   puts $report [format "%-26s %10s %10s" "" before after]
   foreach {key label scale unit} {
