@@ -12,6 +12,18 @@ synth = "$tile_build/synth.v"
 def = "$tile_build/final.def"
 gds = "$tile_build/views/pie_tile.gds"
 
+# Planted faults of the data enables: each must fail the bench through its
+# assertion
+[[fault]]
+name = "operands_without_candidate"
+build = "sed -i -f tests/cases/enables/operands_without_candidate.sed rtl/pie_pair_test.sv"
+fails = "bench"
+
+[[fault]]
+name = "group_gate_first_result"
+build = "sed -i -f tests/cases/enables/group_gate_first_result.sed rtl/pie_window.sv"
+fails = "bench"
+
 # The top's bench tests the tile where it stands, with the SRAMs' model
 [[macro]]
 name = "fakeram_256x128"
