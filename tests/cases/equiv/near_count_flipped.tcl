@@ -4,10 +4,13 @@
 
 # The cell that drives the D pin of one bit of the near-pair count keeps its
 # inputs, and an inverter between it and the register flips what it stores.
+# The database keeps the escapes of the DEF's names, so they are dropped
+# before the name is compared.
 set block [ord::get_db_block]
 set flop  ""
 foreach inst [$block getInsts] {
-  if {[string match {u_near_counter.near_count\[1\]*} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match {u_near_counter.near_count\[1\]*} $name] && [$inst findITerm D] ne "NULL"} {
     set flop $inst
     break
   }
