@@ -36,7 +36,10 @@ signoff:
 	exit $$failed
 
 # Pictures of the routed levels, committed under doc/: the top and the tile
-# at about 1,000 pixels across, and the top at about 320 for the README
+# at about 1,000 pixels across, and the top at about 320 for the README.
+# The spare pictures mark in red the spare cells of each level's own DEF.
+SPARE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef R_1x_220121a.lef)
+
 .PHONY: pictures
 pictures:
 	PICTURE_DEF=build/oolong_pie/final.def PICTURE_FILE=doc/layout.png PICTURE_RESOLUTION=0.5 \
@@ -48,3 +51,9 @@ pictures:
 	PICTURE_DEF=build/oolong_pie/final.def PICTURE_FILE=doc/layout_small.png PICTURE_RESOLUTION=1.6 \
 	  PICTURE_LEFS=build/oolong_pie/views/pie_tile.lef QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > build/picture_small.log 2>&1
+	$(PYTHON_EXE) flow/lib/spare_picture.py --gds build/pie_tile/views/pie_tile.gds \
+	  --def build/pie_tile/final.def $(addprefix --lef ,$(SPARE_LEFS)) --width 700 \
+	  --out doc/layout_tile_spares.png > build/picture_tile_spares.log 2>&1
+	$(PYTHON_EXE) flow/lib/spare_picture.py --gds build/oolong_pie/oolong_pie.gds \
+	  --def build/oolong_pie/final.def $(addprefix --lef ,$(SPARE_LEFS)) --width 1000 --mark 4 \
+	  --out doc/layout_top_spares.png > build/picture_top_spares.log 2>&1
