@@ -257,7 +257,7 @@ listed below with the change made and the test or run that answers each.
        both figures. Release 1.1 is measured again on that window.
      - Sign-off power check of 1.1 and 1.2 at both levels on the window,
        and the same analysis on the cluster run at its busiest tile
-       (``runs/power.rst``).
+       (Release 1.2 Power Baseline and Release 1.2 Power Recovery).
    * - P2
      - A target on the top's whole power counts the SRAMs, whose Liberty
        charges every clock edge whatever the enable, so no lever moves their
@@ -287,10 +287,14 @@ listed below with the change made and the test or run that answers each.
        at SS, TT and FF), and sign-off judges port skew only about the
        block's own mean.
      - medium
-     - The mean arrival stays within 5 ps of release 1.1's at each corner,
-       trimmed at the trunk, or the change is published as an integration
-       change.
-     - Arrival check of the project on the hand-off constraints.
+     - The mean arrival stays within 5 ps of release 1.1's at each corner.
+       The top's recovery stage chooses the share of its tree in LVT and
+       the flavour of each trunk buffer together for the nearest mean, and
+       stops if it misses by more than 4 ps in its own terms.
+     - Clock arrival goals of the top's sign-off configuration at SS, TT
+       and FF, which read the sign-off command's own figures, and their
+       planted fault (a routed top whose BUFx12f cells take their RVT
+       twin).
    * - P5
      - The levers first ranked (clock gating of tables, slots, window and
        pipelines, and SRAM enables) were already in 1.1, and leakage is a
