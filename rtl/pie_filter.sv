@@ -246,6 +246,7 @@ module pie_filter
   for (genvar s = 0; s < SLOTS; s++) begin : g_pair
     pie_pair_test u_pair_test (
       .clk            (clk),
+      .rst_n          (rst_n),
       .scan_en        (scan_en),
       .clk_s2         (clk_s2),
       .clk_s3         (clk_s3),

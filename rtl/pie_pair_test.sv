@@ -12,6 +12,7 @@ module pie_pair_test
   localparam int MARGIN_W  = FACE_W + 2
 ) (
   input  logic                          clk,
+  input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic                          clk_s2,
   input  logic                          clk_s3,
@@ -183,8 +184,9 @@ module pie_pair_test
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  // A candidate in stage 2 found its operands loaded in the cycle before
-  operands_loaded : assert property (@(posedge clk)
+  // A candidate in stage 2 found its operands loaded in the cycle before.
+  // The reset only disables the check: a random start may hold any value.
+  operands_loaded : assert property (@(posedge clk) disable iff (!rst_n)
     valid_s2 && candidate_s2 |-> $past(operand_load));
 
 endmodule
