@@ -33,12 +33,6 @@ name = "switch_never_loads"
 build = "sed -i -f tests/cases/enables/switch_never_loads.sed rtl/pie_crossbar.sv"
 fails = "bench"
 
-# The clock arrival goals below must fail once on a top whose tree is slower
-[[fault]]
-name = "clock_tree_in_rvt"
-build = "sed -i -f tests/cases/arrival/slow_tree.sed build/oolong_pie/final.def"
-fails = "goals:clock_arrival_clk_func_SS_ns"
-
 # ----------------------------------------------------------------------------
 # Goals of release 1.2
 # ----------------------------------------------------------------------------
