@@ -292,9 +292,10 @@ listed below with the change made and the test or run that answers each.
        the flavour of each trunk buffer together for the nearest mean, and
        stops if it misses by more than 4 ps in its own terms.
      - Clock arrival goals of the top's sign-off configuration at SS, TT
-       and FF, which read the sign-off command's own figures, and their
-       planted fault (a routed top whose BUFx12f cells take their RVT
-       twin).
+       and FF, which read the sign-off command's own figures. Open: the
+       recording run of release 1.2 read the mean 4 to 5 ps under each
+       window, and the project has no arrival check of its own that is
+       seen to fail yet.
    * - P5
      - The levers first ranked (clock gating of tables, slots, window and
        pipelines, and SRAM enables) were already in 1.1, and leakage is a
