@@ -86,13 +86,20 @@ from the release run of release 1.0 (Sign-off Runs, section 8), which
 equal those of the closing run and of run top-5, and from the recording
 run of the ECO'd top of release 1.1 (Release 1.1 ECO Runs, section 5).
 
-========  ==================  ==================  ==================  ==================
-Corner    ``clk``, 1.0 (ps)   ``clk``, 1.1 (ps)   ``cfg_clk``, 1.0    ``cfg_clk``, 1.1
-========  ==================  ==================  ==================  ==================
-SS        515                 515                 100                 101
-TT        401                 401                 78                  78
-FF        337                 337                 66                  66
-========  ==================  ==================  ==================  ==================
+========  ============  ============  ============  ============  ============  ============
+Corner    ``clk``, 1.0  ``clk``, 1.1  ``clk``, 1.2  ``cfg_clk``,  ``cfg_clk``,  ``cfg_clk``,
+          (ps)          (ps)          (ps)          1.0           1.1           1.2
+========  ============  ============  ============  ============  ============  ============
+SS        515           515           505.5         100           101           125.0
+TT        401           401           392.5         78            78            92.6
+FF        337           337           328.1         66            66            74.5
+========  ============  ============  ============  ============  ============  ============
+
+The 1.2 columns are the recording run of release 1.2 at commit c2579a9
+(Sign-off Runs, section 11), which is not released: its ``clk`` mean lies
+4 to 5 ps under the 5 ps that the chip allows about 1.1's at every corner,
+and is listed as open. Its ``cfg_clk`` mean is 16 to 24 ps later than
+1.1's; the register port's 2.0 ns budget counts from it.
 
 The port registers lie within 34 ps of the mean arrival in both releases
 (the sign-off command's port skew). A chip that clocks the neighbour at the pin's time
@@ -167,6 +174,28 @@ Eight tiles                  85.7      10.71 each, from the tile's own sign-off 
 Top's own cells              15.0      the workload's activity, of which 3.3 is clock
 Total                        189.5
 ===========================  ========  ===============================================
+
+Release 1.2 judges power over the stream of the workload run, from the
+``clk`` edge that takes the first atom to the one that takes the last,
+2,087 cycles. On that window the recording run of release 1.2 (commit
+c2579a9, not released) gave the block 298.3 mW at TT, split below. No
+SRAM clock is gated, so no figure rests on an SRAM estimate beyond the
+8 mW each that the SRAMs carry as in release 1.0.
+
+===========================  ========  ===============================================
+Part                         mW        Source
+===========================  ========  ===============================================
+Eight SRAMs                  88.7      24.7 from their Liberty, plus 8 each
+Eight tiles                  179.7     22.46 each, from the tile's own sign-off in
+                                       the same run
+Top's own cells              29.9      of which 5.1 is clock
+Total                        298.3
+===========================  ========  ===============================================
+
+Release 1.1 drew 25.13 mW a tile and 33.78 mW of the top's own cells on
+the same window. At that run's window power the tile's static drop read
+0.546% on VDD, over its 0.5% share, and the top's 2.16%; the tile's drop
+is listed as open.
 
 6 Estimates and Views of Limited Standing
 =========================================

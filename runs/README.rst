@@ -46,6 +46,15 @@ ECO eco-4, recorded         sign-off part  +18.7  0    +8.1   0         \-   242
 tile sign-off, release 1.1  sign-off       +27.6  0    +7.0   0         0    21,453 die   signoff
 ECO'd top sign-off, 1.1     sign-off       +18.7  0    +8.1   0         0    242,377 die  signoff
 ECO'd top, 4 faults listed  sign-off       +18.7  0    +8.1   0         0    242,377 die  signoff
+1.2 tile, slack and clocks  sign-off part  +11.0  0    +7.9   \-        \-   21,453 die   power
+1.2 top, slack and clocks   sign-off part  +21.4  0    +8.5   \-        \-   242,377 die  power
+1.2 tile power, 23.20 mW    sign-off part  \-     \-   \-     \-        \-   21,453 die   power
+1.2 top power, 30.66 mW     sign-off part  \-     \-   \-     \-        \-   242,377 die  power
+top trial, crossbar enable  sign-off part  \-     \-   \-     \-        \-   242,377 die  power
+top trial, area price       sign-off part  \-     \-   \-     \-        \-   242,377 die  power
+top trial, spend slack      sign-off part  \-     \-   \-     \-        \-   242,377 die  power
+tile sign-off, 1.2 record   sign-off       +10.3  0    +8.1   0         0    21,453 die   signoff
+top sign-off, 1.2 record    sign-off       +17.6  0    +9.5   0         0    242,377 die  signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records
@@ -71,4 +80,11 @@ Record                          Subject
 ``bench_time.rst``              the bench's running time and its cuts
 ``closure.rst``                 limiting paths of the closing run, crossbar bound
 ``eco.rst``                     release 1.1 ECO on the routed 1.0 top
+``power_baseline.rst``          release 1.1 measured again on the stream window,
+                                split by part, function, unit and cause
+``tile_clock_power.rst``        the tile's clock tree sized for power
+``top_buffers.rst``             the top's repair buffers and clock leaves
+``tile_recovery.rst``           the tile's recovery stage after route
+``power.rst``                   release 1.2's levers, each step's power on the
+                                window, and the recording run's figures
 ==============================  ===================================================
