@@ -523,3 +523,124 @@ at FF, power 189.45 mW, 354 cells added and 0 moved. The tile was not run
 again, since neither it nor its configuration changed. The faults' copies
 lack 203 built files of over 1 MB that no fault reads, as the command
 notes for a project over 3 GB.
+
+11 Recording Run of 1.2
+=======================
+
+The first whole run of release 1.2 is one call of ``make signoff
+SIGNOFF_FLAGS=--record`` in the mainline's build at commit c2579a9, after
+``make views-tile`` and ``make gds-top`` had built both levels there. It
+started at 11:55 on 2026-12-21. The tile's run ended at 12:58 and the
+top's at 14:29, each with 14 jobs, while trial builds and other runs
+shared the machine; ``make checks`` followed. It wrote the main figures of
+both levels to ``runs/signoff.csv``. Neither level signed off:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 3290 s
+           fail drop/VDD: 0.54571 % (at most 0.5), 3.82 mV at output293 (48.222, 2.43)
+   SIGNOFF FAIL pie_tile (not signed off): 27 passed; failed: ir; not applicable: frozen,
+                macros, antenna, rebuilt, levels, record
+
+   FAIL  gatesim      0 of 22 items passed, 437 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  goals        7 of 10 items passed, 0 s
+           fail clock_arrival_clk_func_SS_ns/min: 0.50553 (at least 0.51)
+           fail clock_arrival_clk_func_TT_ns/min: 0.39251 (at least 0.396)
+           fail clock_arrival_clk_func_FF_ns/min: 0.32813 (at least 0.332)
+   ERROR faults       3 of 4 items passed, 389 s
+           error clock_tree_in_rvt: fails = 'goals' is not a check that can catch a fault
+   SIGNOFF FAIL oolong_pie (not signed off): 26 passed; failed: gatesim, levels, goals,
+                faults; not applicable: frozen, antenna, rebuilt, record
+
+What each failure was and what followed:
+
+* Tile drop. The drop analysis takes the power of the stream window, 22.46
+  mW, where release 1.1's was judged at its whole run's 10.71 mW (0.25%).
+  The worst node lies on the VDD rail that the two rows at the pin edge
+  share, between two M5 straps, under a cluster of output port buffers.
+  Two sites of padding on each port buffer took the drop to 0.52% in a
+  trial, read by a drop analysis in OpenROAD with the run's instance
+  powers (not committed; it read 0.546% on the recorded tile, as the
+  command did), and an M4 strap over that rail cut the rail off in the
+  power grid generator. It is listed as pending.
+* Top gate-level runs. The tiles run at RTL there, from random starts, and
+  the new check ``operands_loaded`` fired on start values before the first
+  reset. Commit cd2101a disables it under reset; the top's gate-level runs
+  then passed all 22 (``signoff --only gatesim``), and the tile's
+  synthesized netlist is byte for byte the same.
+* Clock arrival. The recovery stage reached its aim within 1 ps in its
+  own terms (500.3, 387.6 and 323.3 ps), but sign-off read 5.2, 4.9 and
+  4.8 ps more, where it had read 14.2, 13.4 and 12.9 ps more on the build
+  from which the aim was taken. The mean lies 4 to 5 ps under each window.
+  It is listed as pending.
+* Faults. The command takes no fault against a goal, so the fault is taken
+  out, and the arrival has no check of the project's own yet.
+* Levels follows from the tile's run.
+
+The figures of both runs are listed below.
+
+=========================  ============  ============
+Figure                     pie_tile      oolong_pie
+=========================  ============  ============
+setup_slack_func_SS_ns     0.010317      0.017621
+hold_slack_func_FF_ns      0.008124      0.009494
+setup_slack_shift_SS_ns    2.478747      0.635554
+clock_arrival_clk, SS      0.2009        0.5055
+clock_arrival_clk, TT      0.1537        0.3925
+clock_arrival_clk, FF      0.1291        0.3281
+clock_skew_ns              0.041         0.056
+port_skew_ns               0.013         0.028
+ir_drop_pct                0.546         2.158
+power_mw                   22.457        298.260
+macro_power_mw             0             268.369
+own_power_mw               \-            29.891
+die_area_um2               21,453.4      242,377
+placed_cells               70,743        42,336
+drc_violations             0             0
+lines, branches            100%, 100%    100%, 100%
+mutants, control           100%, 100%    90%, 95%
+rtl_simulation_s           33.6          28.8
+=========================  ============  ============
+
+The top's macro power is the eight SRAMs (88.71 mW) and the eight tiles at
+the tile run's 22.457 mW each.
+
+The call's ``make checks`` stopped at the flat timing check, so the
+remaining checks were run by hand on the same build with ``make -k
+check-clock-tree check-slvt check-ir check-pins check-handoff``:
+
+.. code-block:: text
+
+   equiv-top          EQUIVALENT (exit 0)
+   check-floorplan    34 passed, 0 failed
+   check-scan-shift   89 passed, 0 failed
+   check-reset-x       6 passed, 0 failed
+   check-flat-timing  11 passed, 1 failed   FAIL setup.func.SS -2.3 ps, hold.func.FF 8.2 ps
+   check-clock-tree    3 passed, 0 failed
+   check-slvt          1 passed, 0 failed
+   check-ir            6 passed, 0 failed
+   check-pins         FAIL pins.oolong_pie, 595 differences from release 1.1
+   check-handoff      71 passed, 0 failed
+
+Flat timing's worst setup path at SS runs inside ``u_tile_0``, from
+``g_narrow[0].u_pipeline.s6_qf_high[6]`` to ``s7_g[23]`` through 22
+cells, 11 of them full adders, at -2.3 ps; the same path of ``u_tile_2``
+and the tiles' ``u_full_pipeline.s3_distance_sq[31]`` follow at -2.3 and
+-1.5 ps. Its launch register lies behind the narrow pipeline's stage-6
+gate and its capture register behind stage 7's, clocked 25 ps earlier
+after reconvergence. The tile alone reads +5.3 ps on the same path group in
+its recovery stage and +10.3 ps in sign-off, since the recovery stage
+swaps cells to LVT down to a floor of 6 ps of its own setup; the flat run
+reads 7.6 ps less than the stage. Release 1.1's flat worst path ran
+through the top's near-pair count (Release 1.1 ECO Runs, section 7).
+
+The top's pins differ from release 1.1's, since its floorplan placed them
+by the netlist's connections, which the crossbar's new enable and the
+repair changed. A trial floorplan that placed all 735 signal pins from
+release 1.1's list (built in a folder of its own, not committed) reached
+the recovery stage, whose tree then read 510.3, 401.4 and 340.6 ps in the
+stage's own terms with every buffer in SLVT; no share of the tree and no
+trunk choice came within 4 ps of its aim (best 492.8, 389.8 and 334.3 ps),
+so the stage stopped, as it is written to. The pins and the arrival are
+therefore open together.
