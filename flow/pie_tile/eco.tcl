@@ -27,9 +27,12 @@ foreach corner [string tolower [concat $corners $power_corner]] {
 # ----------------------------------------------------------------------------
 # Recovery settings
 # ----------------------------------------------------------------------------
-# Swaps keep 6 ps of setup at SS, a picosecond above the 5 ps that the
-# tile's final timing must keep.
-set setup_floor     6.0
+# Swaps keep 14 ps of setup at SS. Flat timing of both levels reads the
+# tile's paths worse than this stage does: on the recording run's build
+# (commit c2579a9) this stage left 5.3 ps and flat timing read -2.3 ps at SS
+# on a path inside the tile (s6_qf_high[6] to s7_g[23] of the first narrow
+# pipeline), 7.6 ps less. The final timing of the tile alone must keep 5 ps.
+set setup_floor     14.0
 set setup_required  5.0
 set vt_thresholds   {150 100 60 40 25 15 10}
 

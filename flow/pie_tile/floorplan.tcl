@@ -128,7 +128,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M3 -width $rail_strap_width -spacing $rail_strap_spacing \
+  -pitch $strap_pitch -offset $rail_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
 pdngen
 

@@ -49,6 +49,18 @@ set strap_spacing 0.072
 set strap_pitch   5.4
 set strap_offset  1.35
 
+# M3 straps join the M2 rails midway between the M5 pairs, so that a rail
+# under a cluster of busy cells shares its current with the rails above and
+# below it. The recording run of commit c2579a9 read its worst static drop
+# (0.546% of VDD, against 0.5%) on the VDD rail of the two pin-edge rows,
+# midway between two M5 pairs, under the output port buffers. The same
+# layout and instance powers with these straps added read 0.355% in an
+# OpenROAD trial of the drop. Each pair takes two of the 150 M3 tracks of a
+# pitch, on tracks of the M3 grid (offset 0.009, pitch 0.036 um).
+set rail_strap_width   0.018
+set rail_strap_spacing 0.054
+set rail_strap_offset  4.113
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
