@@ -130,28 +130,35 @@ foreach group {atom sum} {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Streams enter and leave along the spine, on M6 over the SRAM groups. The
-# load and unload buses cross the north row on M7, load over the west half
-# towards the stored-atom SRAMs and unload over the east half. The register
-# port, resets, test and scan pins cross the south row. clk enters at the
-# southwest corner, in the margin west of u_tile_4.
-set spine_pins [format "%.3f-%.3f" $spine_bottom $spine_top]
-set half       [expr {$die_width / 2}]
+# Every signal pin stands where release 1.1 put it, since the chip is wired
+# to those pins: streams along the spine on M6, load and unload across the
+# north row on M7, the register port, resets, test and scan pins across the
+# south row, and clk at the southwest corner. The list holds each pin's
+# layer and rectangle in um from the 1.1 hand-off abstract.
+proc top_release_pins {path} {
+  set block [ord::get_db_block]
+  set in [open $path]
+  set placed 0
+  while {[gets $in line] >= 0} {
+    if {[string match "#*" $line] || [string match "size,*" $line]} continue
+    lassign [split $line ,] name direction shape
+    if {[llength $shape] != 1} { error "pins: $name has [llength $shape] shapes in $path" }
+    lassign [split $shape :] layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} { error "pins: $path names $name, which the top lacks" }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  close $in
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signals }
+  }
+  if {$placed != $signals} { error "pins: $path places $placed of the top's $signals signal pins" }
+  puts "pins: $placed placed as in release 1.1"
+}
 
-set_io_pin_constraint -region left:$spine_pins \
-  -pin_names [top_port_names {atom_in_data[*] atom_in_valid atom_in_ready}]
-set_io_pin_constraint -region right:$spine_pins \
-  -pin_names [top_port_names {force_out_data[*] force_out_valid force_out_ready}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $die_margin $half] \
-  -pin_names [top_port_names {load_data[*] load_valid load_ready}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $half [expr {$die_width - $die_margin}]] \
-  -pin_names [top_port_names {unload_data[*] unload_valid unload_ready}]
-set_io_pin_constraint -region bottom:* \
-  -pin_names [top_port_names {reg_* cfg_clk rst_n cfg_rst_n scan_en test_mode scan_in[*] scan_out[*]}]
-
-set clk_x [expr {0.016 + 0.064 * round(($die_margin / 2 - 0.016) / 0.064)}]
-place_pin -pin_name clk -layer M7 -location [list $clk_x 0.25] -pin_size {0.032 0.5}
-
-place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+top_release_pins flow/oolong_pie/release_pins.csv
 
 save_stage $build floorplan
