@@ -15,8 +15,9 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
 checks: equiv-top check-floorplan check-scan-shift check-reset-x check-flat-timing check-clock-tree check-slvt check-ir check-pins \
-        check-handoff
-test-checks: test-equiv-top test-check-floorplan test-check-scan-shift test-check-reset-x test-check-ir test-check-pins
+        check-arrival check-handoff
+test-checks: test-equiv-top test-check-floorplan test-check-scan-shift test-check-reset-x test-check-ir test-check-pins \
+             test-check-arrival
 
 # ----------------------------------------------------------------------------
 # Floorplans and scan chains of both levels
@@ -171,6 +172,39 @@ test-check-slvt: flat-inputs
 	@python3 tests/checks/slvt_share.py --tile $(FLAT_BUILD)/unparsed.v --top $(FLAT_BUILD)/oolong_pie.full.v \
 	  > $(FLAT_BUILD)/case_unparsed.txt 2>&1 \
 	  && { echo "unparsed netlist line: missed"; exit 1; } || echo "unparsed netlist line: caught"
+
+# ----------------------------------------------------------------------------
+# Mean clk arrival of the top
+# ----------------------------------------------------------------------------
+# The routed top's DEF, extracted by OpenROAD with the kit's via
+# resistances and timed at SS, TT and FF with the tile's views; the mean
+# clk arrival at the top's registers within 5 ps of 515, 401 and 337 ps.
+.PHONY: check-arrival test-check-arrival
+
+ARRIVAL_BUILD := $(CHECK_BUILD)/arrival
+ARRIVAL_DEF   ?= $(TOP_BUILD)/final.def
+ARRIVAL_CORES ?= 0 1 2
+ARRIVAL_RUN    = CHECK_TILE_VIEWS=$(TOP_BUILD)/views CHECK_CORE_LIST="$(ARRIVAL_CORES)" \
+                 CHECK_OPENROAD="$(OPENROAD) -no_init -no_splash -exit" tests/checks/clock_arrival.sh
+
+check-arrival:
+	@ls -l --time-style=+%F\ %T $(ARRIVAL_DEF) | awk '{print "input  " $$6 " " $$7 "  " $$8}'
+	@CHECK_TOP_DEF=$(ARRIVAL_DEF) CHECK_WORK=$(ARRIVAL_BUILD) $(ARRIVAL_RUN)
+
+# Planted faults: the trunk's buffers in RVT, and a DEF that is missing
+test-check-arrival:
+	@mkdir -p $(ARRIVAL_BUILD)/trunk_rvt
+	@sed -f tests/cases/clock_arrival/trunk_rvt.sed $(ARRIVAL_DEF) > $(ARRIVAL_BUILD)/trunk_rvt/final.def
+	@grep -q "clk_trunk[0-9]* BUFx16f_ASAP7_75t_R " $(ARRIVAL_BUILD)/trunk_rvt/final.def \
+	  || { echo "trunk in RVT: not planted"; exit 1; }
+	@CHECK_TOP_DEF=$(ARRIVAL_BUILD)/trunk_rvt/final.def CHECK_WORK=$(ARRIVAL_BUILD)/trunk_rvt $(ARRIVAL_RUN) \
+	  > $(ARRIVAL_BUILD)/case_trunk_rvt.txt 2>&1; \
+	  [ $$? != 0 ] && grep -q "^FAIL  arrival.SS" $(ARRIVAL_BUILD)/case_trunk_rvt.txt \
+	  && echo "trunk in RVT: caught" || { echo "trunk in RVT: missed"; exit 1; }
+	@CHECK_TOP_DEF=$(ARRIVAL_BUILD)/missing.def CHECK_WORK=$(ARRIVAL_BUILD)/missing $(ARRIVAL_RUN) \
+	  > $(ARRIVAL_BUILD)/case_missing.txt 2>&1; \
+	  [ $$? != 0 ] && grep -q "^FAIL  arrival.SS: no report line" $(ARRIVAL_BUILD)/case_missing.txt \
+	  && echo "missing DEF: caught" || { echo "missing DEF: missed"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Static IR drop of the top
