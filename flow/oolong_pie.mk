@@ -101,11 +101,40 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb flow/lib/recovery.tcl))
+
+# Recovery after route: the clock step and the data step of eco.tcl, each in
+# a session of its own (FLOW_ECO_STEP)
+TOP_ECO_INPUTS := $(TOP_BUILD)/route.rc.spef flow/oolong_pie/eco.tcl flow/lib/recovery.tcl $(TOP_SETUP)
+
+$(TOP_BUILD)/eco_clock.stamp: $(TOP_BUILD)/route.odb $(TOP_ECO_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(call TOP_LAYOUT,$(TOP_BUILD)/eco_clock))
+
+$(TOP_BUILD)/eco_clock.odb: $(TOP_BUILD)/eco_clock.stamp
+	FLOW_ECO_STEP=clock $(TOP_ENV) $(call TOP_LAYOUT,$(TOP_BUILD)/eco_clock) flow/oolong_pie/eco.tcl \
+	  > /dev/null || { tail -20 $(TOP_BUILD)/eco_clock.log; exit 1; }
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/eco_clock.odb $(TOP_ECO_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(call TOP_LAYOUT,$(TOP_BUILD)/eco))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	FLOW_ECO_STEP=data $(TOP_ENV) $(call TOP_LAYOUT,$(TOP_BUILD)/eco) flow/oolong_pie/eco.tcl \
+	  > /dev/null || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
+
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb))
 
-# The global route's repair also reads the layout tool's settings
+# The global route's repair also reads the layout tool's settings, and the
+# floorplan the pins of release 1.1
 $(TOP_BUILD)/groute.stamp: tools/top_repair.tcl
+$(TOP_BUILD)/floorplan.stamp: flow/oolong_pie/release_pins.csv
+
+# The recovery stage times the routed top on OpenROAD's extraction, which
+# takes the kit's via resistances as sign-off's does; the layout tool's own
+# leaves them out (flow/oolong_pie/extract.tcl)
+OPEN_ROAD ?= openroad
+$(TOP_BUILD)/route.rc.spef: $(TOP_BUILD)/route.odb flow/oolong_pie/extract.tcl
+	FLOW_BUILD=$(TOP_BUILD) FLOW_SPEF=$@ $(TOP_PIN) $(OPEN_ROAD) -no_init -no_splash -threads $(TOP_THREADS) \
+	  -exit flow/oolong_pie/extract.tcl > $(TOP_BUILD)/extract.log 2>&1 || { tail -20 $(TOP_BUILD)/extract.log; exit 1; }
+	@grep '^extract:' $(TOP_BUILD)/extract.log
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -14,28 +14,34 @@ if {![info exists ::env(FLOW_PATCH)]} {
   # --------------------------------------------------------------------------
   # Power recovery
   # --------------------------------------------------------------------------
-  # SLVT cells off the clock tree take their LVT twin where the routed top
-  # keeps its setup floor at SS and its hold at FF. The twin has the same
-  # footprint and pins, so no cell moves and no wire changes; clock cells,
-  # the trunk, the spares and the tiles stay as they are, so no clock
-  # arrival moves either.
+  # Two sessions, named by FLOW_ECO_STEP. The clock step (clock) reads the
+  # routed top, takes its clock tree to LVT and sets the trunk's flavours
+  # for the mean clk arrival, and writes eco_clock.odb. The data step (data)
+  # reads that database afresh, so that the port budgets count from the
+  # register nearest the new mean arrival, as in sign-off; it restores hold
+  # where the new tree took it under the routed margin, then gives SLVT
+  # cells off the clock tree their LVT twin where setup at SS keeps its
+  # floor and hold its margin, and writes eco.odb. Every swap keeps the
+  # cell's footprint and pins, so no cell moves and no wire changes.
+  set step $::env(FLOW_ECO_STEP)
+  if {$step ni {clock data}} { error "eco: FLOW_ECO_STEP is $step, not clock or data" }
   set power_corner typ
   read_top_corners {slow SS fast FF typ TT}
-  read_db $build/route.odb
+  read_db $build/[dict get {clock route data eco_clock} $step].odb
+
+  # The routed top's parasitics from OpenROAD's extraction with the kit's
+  # via resistances (extract.tcl), which the layout tool's own leaves out.
+  # They are read before the constraints, as sign-off reads them, since the
+  # port budgets count from the register nearest the mean arrival on them.
+  set block [ord::get_db_block]
+  foreach corner {slow fast typ} {
+    read_spef -corner $corner $build/route.rc.spef
+  }
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   set_asap7_wires
   set_dont_use $dont_use
-
-  set block [ord::get_db_block]
-  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set_extraction_rules_file $rules
-  extract_parasitics -ext_model_file $rules
-  write_spef $build/route.spef
-  foreach corner {slow fast typ} {
-    read_spef -corner $corner $build/route.spef
-  }
 
   # The top's flow keeps 5 ps of routed setup; the swaps keep three times
   # that, since the top's worst paths also run through the tiles in flat
@@ -62,6 +68,7 @@ if {![info exists ::env(FLOW_PATCH)]} {
     dict set original_masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  if {$step eq "clock"} {
   # --------------------------------------------------------------------------
   # Clock tree and trunk
   # --------------------------------------------------------------------------
@@ -72,11 +79,14 @@ if {![info exists ::env(FLOW_PATCH)]} {
   # every register alike. A share of the tree's buffers, leaves first, and
   # a flavour for each trunk buffer are chosen together to hold the mean
   # clk arrival nearest to the chip's: 515, 401 and 337 ps at SS, TT and FF
-  # in sign-off. This stage's own extraction read the mean 14.2, 13.4 and
-  # 12.9 ps earlier than sign-off did on one build of the top (commit
-  # 3c22ee7, signoff --only clocks), so it aims that much lower, and stops
-  # if it misses by more than 4 ps.
-  set arrival_target {slow 500.8 fast 324.1 typ 387.6}
+  # in sign-off, each within 5 ps. With the layout tool's own extraction
+  # this stage read the mean 14.2, 13.4 and 12.9 ps earlier than sign-off on
+  # one build (commit 3c22ee7) and 5.2, 4.9 and 4.8 ps earlier on another
+  # (c2579a9); OpenSTA on OpenROAD's extraction with the kit's via
+  # resistances read sign-off's own figure of the second build (505.5 ps at
+  # SS). So the stage aims at the chip's figures and stops if it misses
+  # any by more than 4 ps.
+  set arrival_target {slow 515.0 fast 337.0 typ 401.0}
   set arrival_limit  4.0
   set tree_steps     10
 
@@ -195,19 +205,125 @@ if {![info exists ::env(FLOW_PATCH)]} {
   set tree_lvt $best_count
   set means [clock_means]
   print_means "trunk [join $best_choice /], $tree_lvt LVT" $means
-  if {[arrival_error $means] > $arrival_limit} {
-    error [format "eco: mean clk arrival %.1f / %.1f / %.1f ps, more than %.1f ps from %s" \
+  # A miss is reported and the nearest choice kept, so that the layout is
+  # finished and the sign-off goals and the project's arrival check judge it
+  set arrival_met [expr {[arrival_error $means] <= $arrival_limit}]
+  if {!$arrival_met} {
+    puts [format "eco: MISS mean clk arrival %.1f / %.1f / %.1f ps, more than %.1f ps from %s" \
       [dict get $means slow] [dict get $means typ] [dict get $means fast] $arrival_limit $arrival_target]
   }
 
-  # The data swaps keep the setup floor and the hold that the clock step left
+  # Hold is judged by the data step, whose constraints count the port
+  # budgets from the register nearest the new mean
   set clock_figures [design_figures]
   print_figures clock $clock_figures
-  if {[dict get $clock_figures setup_ss] < $routed_setup || [dict get $clock_figures hold_all] < $routed_hold} {
-    error "eco: the clock step left setup or hold under the routed margins"
+  if {[dict get $clock_figures setup_ss] < $routed_setup} {
+    error "eco: the clock step left setup at SS under the routed margin"
   }
+  check_placement
+  save_stage $build eco_clock
+
+  # What the data step reports: the routed top's figures, the choice and
+  # the arrival, and every cell changed
+  set out [open $build/eco_clock.txt w]
+  puts $out [list before $before tree_lvt $tree_lvt trunk $best_choice means $means arrival_met $arrival_met]
+  close $out
+  set out [open $build/eco_clock.cells.txt w]
+  dict for {name master} $original_masters {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne $master} { puts $out "$name $master $now" }
+  }
+  close $out
+  } else {
+  set in [open $build/eco_clock.txt]
+  set record [read $in]
+  close $in
+  foreach key {before tree_lvt trunk means arrival_met} { set $key [dict get $record $key] }
+  set best_choice $trunk
+
+  # --------------------------------------------------------------------------
+  # Hold on the new tree
+  # --------------------------------------------------------------------------
+  # Later clocks at the top's registers shorten the hold of the paths that
+  # come from the ports, the tiles and the SRAMs. Where the constraints,
+  # counted from the register nearest the new mean, read hold under the
+  # routed margin, the combinational cells of those paths take a slower
+  # twin of the same footprint and pins, SLVT to LVT and LVT to RVT, which
+  # changes no wire; a cell that takes setup at SS under the floor goes back.
+  set clock_figures [design_figures]
+  print_figures clock $clock_figures
+
+  proc slower_twin {master} {
+    foreach {from to} {_SL _L _L _R} {
+      if {[string match *_ASAP7_75t$from $master]} {
+        set twin [regsub "${from}\$" $master $to]
+        if {[get_lib_cells -quiet */$twin] ne ""} { return $twin }
+        return ""
+      }
+    }
+    return ""
+  }
+
+  proc hold_by_vt {floor rounds} {
+    global block setup_scene setup_floor
+    set slowed {}
+    for {set round 1} {$round <= $rounds && [worst_slack -min] < $floor} {incr round} {
+      set old {}
+      foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $floor] {
+        foreach pin [[$end path] pins] {
+          if {[$pin is_top_level_port]} continue
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          set name [$inst getName]
+          if {[dict exists $old $name] || ![may_change $inst]} continue
+          set cell [sta::find_instance $name]
+          if {[get_property $cell is_sequential]} continue
+          set master [[$inst getMaster] getName]
+          set twin [slower_twin $master]
+          if {$twin eq ""} continue
+          dict set old $name $master
+          replace_cell $cell $twin
+        }
+      }
+      if {![dict size $old]} break
+      set back 0
+      while {[worst_slack -max -scene $setup_scene] < $setup_floor} {
+        set count 0
+        dict for {name master} $old {
+          set cell [sta::find_instance $name]
+          if {[get_property $cell ref_name] eq $master} continue
+          if {[cell_slack $cell max] < $setup_floor} { replace_cell $cell $master; incr count }
+        }
+        if {!$count} {
+          dict for {name master} $old { replace_cell [sta::find_instance $name] $master }
+          set back [dict size $old]
+          break
+        }
+        incr back $count
+      }
+      dict for {name master} $old {
+        if {[get_property [sta::find_instance $name] ref_name] ne $master} { dict set slowed $name 1 }
+      }
+      puts [format "eco: hold round %d: %d cells slowed, %d back for setup, hold %.1f ps, setup ss %.1f ps" \
+        $round [dict size $old] $back [worst_slack -min] [worst_slack -max -scene $setup_scene]]
+    }
+    return [dict keys $slowed]
+  }
+
+  set hold_slowed {}
+  if {[dict get $clock_figures hold_all] < $routed_hold} {
+    unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
+    set hold_slowed [hold_by_vt $routed_hold 6]
+    set_dont_use $dont_use
+    set clock_figures [design_figures]
+    print_figures hold $clock_figures
+  }
+  if {[dict get $clock_figures setup_ss] < $routed_setup || [dict get $clock_figures hold_all] < $routed_hold} {
+    error "eco: setup or hold under the routed margins on the new tree"
+  }
+
+  # The data swaps keep the setup floor and the hold that this left
   set setup_floor [expr {min($setup_floor, [dict get $clock_figures setup_ss])}]
-  set hold_floor  [expr {min($hold_floor, [dict get $clock_figures hold_all])}]
+  set hold_floor  [expr {min($hold_margin, [dict get $clock_figures hold_all])}]
 
   # --------------------------------------------------------------------------
   # Data cells
@@ -222,23 +338,27 @@ if {![info exists ::env(FLOW_PATCH)]} {
   }
   puts "eco: [expr {[llength $lvt_twins] / 2}] SLVT cells may take LVT"
   set vt_swapped [recover "lvt" $lvt_twins $vt_thresholds]
+  foreach name $hold_slowed { if {$name in $vt_swapped} { error "eco: $name was slowed for hold and swapped again" } }
 
   check_placement
   global_connect
   save_stage $build eco
-
-  extract_parasitics -ext_model_file $rules
-  write_spef $build/eco.spef
-  foreach corner {slow fast typ} {
-    read_spef -corner $corner $build/eco.spef
-  }
   report_stage $build eco
   set after [design_figures]
   print_figures after $after
 
-  # Every change against the routed top, one cell a line
+  # Every change against the routed top, one cell a line: the clock
+  # step's, then this step's against the clock step's database
   set to_lvt 0
+  set in [open $build/eco_clock.cells.txt]
+  set clock_lines [split [string trim [read $in]] \n]
+  close $in
   set out [open $build/eco.cells.txt w]
+  foreach line $clock_lines {
+    if {$line eq ""} continue
+    puts $out $line
+    incr to_lvt
+  }
   dict for {name master} $original_masters {
     set now [[[$block findInst $name] getMaster] getName]
     if {$now eq $master} continue
@@ -251,9 +371,11 @@ if {![info exists ::env(FLOW_PATCH)]} {
   puts $report [format "%-26s %d" "cells changed" $to_lvt]
   puts $report [format "%-26s %d" "clock buffers to LVT" $tree_lvt]
   puts $report [format "%-26s %s" "trunk buffers" [join $best_choice /]]
+  puts $report [format "%-26s %d" "hold cells slowed" [llength $hold_slowed]]
   puts $report [format "%-26s %d" "data cells to LVT" [llength $vt_swapped]]
   puts $report [format "%-26s %.1f / %.1f / %.1f ps" "mean clk arrival" \
     [dict get $means slow] [dict get $means typ] [dict get $means fast]]
+  puts $report [format "%-26s %s" "arrival within 4 ps" [expr {$arrival_met ? "yes" : "no"}]]
   puts $report ""
   puts $report [format "%-26s %10s %10s" "" before after]
   foreach {key label scale unit} {
@@ -273,6 +395,7 @@ if {![info exists ::env(FLOW_PATCH)]} {
   if {[dict get $after setup_ss] < $setup_floor || [dict get $after hold_all] < $hold_floor} {
     error [format "eco: setup at SS %.1f ps (at least %.1f) or hold %.1f ps (at least %.1f) missed" \
       [dict get $after setup_ss] $setup_floor [dict get $after hold_all] $hold_floor]
+  }
   }
 } else {
   # --------------------------------------------------------------------------
