@@ -135,8 +135,12 @@ foreach group {atom sum} {
 # north row on M7, the register port, resets, test and scan pins across the
 # south row, and clk at the southwest corner. The list holds each pin's
 # layer and rectangle in um from the 1.1 hand-off abstract.
+# Each pin's rectangle is written as it stands in the list: placing a pin
+# by its centre rounds a 0.069 um side to 0.070 um.
 proc top_release_pins {path} {
   set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$block getDbUnitsPerMicron]
   set in [open $path]
   set placed 0
   while {[gets $in line] >= 0} {
@@ -144,10 +148,13 @@ proc top_release_pins {path} {
     lassign [split $line ,] name direction shape
     if {[llength $shape] != 1} { error "pins: $name has [llength $shape] shapes in $path" }
     lassign [split $shape :] layer x0 y0 x1 y1
-    if {[$block findBTerm $name] eq "NULL"} { error "pins: $path names $name, which the top lacks" }
-    place_pin -pin_name $name -layer $layer \
-      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: $path names $name, which the top lacks" }
+    foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus FIRM
     incr placed
   }
   close $in
