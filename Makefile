@@ -86,7 +86,7 @@ endef
 
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb flow/lib/scan_stitch.tcl))
 $(eval $(call tile_stage,groute,$(TILE_BUILD)/cts.odb))
-$(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb))
+$(eval $(call tile_stage,route,$(TILE_BUILD)/groute.odb tools/tile_route_repair.tcl))
 $(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb flow/lib/recovery.tcl))
 $(eval $(call tile_stage,final,$(TILE_BUILD)/eco.odb))
 

@@ -125,6 +125,8 @@ $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb))
 # The global route's repair also reads the layout tool's settings, and the
 # floorplan the pins of release 1.1
 $(TOP_BUILD)/groute.stamp: tools/top_repair.tcl
+$(TOP_BUILD)/place.stamp: tools/top_place.tcl
+$(TOP_BUILD)/route.stamp: tools/top_route_repair.tcl
 $(TOP_BUILD)/floorplan.stamp: flow/oolong_pie/release_pins.csv
 
 # The recovery stage times the routed top on OpenROAD's extraction, which

@@ -45,7 +45,7 @@ save_stage $build global
 # Repair keeps the tool's own price of area against slack. A price of 10,
 # for the spine's mostly empty rows, bought slack with buffers that drew
 # power over the workload's stream (Release 1.2 Power Recovery, section 3).
-set_effort high
+source tools/top_place.tcl
 
 buffer_ports
 global_placement -timing_driven -incremental -density $place_density

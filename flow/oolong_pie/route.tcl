@@ -26,7 +26,7 @@ detailed_route {*}$route_args -output_drc $build/route_drc.rpt -verbose 1
 # nothing, so a few ps in hand cover it.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $routed_setup -hold_margin $routed_hold -route_args $route_args
+source tools/top_route_repair.tcl
 set_dont_use $hold_cells
 global_connect
 save_stage $build route

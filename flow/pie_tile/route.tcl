@@ -47,7 +47,7 @@ route_until_clean $build $route_passes
 # path, under the margin that flat timing at the top needs.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_extraction_rules_file $rules
-repair_routed_timing -hold_margin $hold_margin -extract_args "-ext_model_file $rules"
+source tools/tile_route_repair.tcl
 
 # The repair routes its own edits; a check of the whole die follows
 lassign [split $signal_layers -] bottom_layer top_layer
