@@ -289,13 +289,17 @@ listed below with the change made and the test or run that answers each.
      - medium
      - The mean arrival stays within 5 ps of release 1.1's at each corner.
        The top's recovery stage chooses the share of its tree in LVT and
-       the flavour of each trunk buffer together for the nearest mean, and
-       stops if it misses by more than 4 ps in its own terms.
+       the flavour of each trunk buffer together for the nearest mean,
+       timed on OpenROAD's extraction with the kit's via resistances, which
+       reads sign-off's figure; it reports a miss of more than 4 ps and
+       keeps the nearest choice.
      - Clock arrival goals of the top's sign-off configuration at SS, TT
-       and FF, which read the sign-off command's own figures. Open: the
-       recording run of release 1.2 read the mean 4 to 5 ps under each
-       window, and the project has no arrival check of its own that is
-       seen to fail yet.
+       and FF, which read the sign-off command's own figures, and the
+       project's arrival check (``make check-arrival``), which read the
+       first recording build at sign-off's 505.5, 392.5 and 328.1 ps and
+       failed, caught the trunk planted in RVT, and read the rebuilt top
+       of commit 6280622 at 513.1, 402.9 and 341.4 ps: within the windows,
+       0.6 ps inside at FF (Sign-off Runs, section 12).
    * - P5
      - The levers first ranked (clock gating of tables, slots, window and
        pipelines, and SRAM enables) were already in 1.1, and leakage is a

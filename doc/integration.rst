@@ -90,16 +90,18 @@ run of the ECO'd top of release 1.1 (Release 1.1 ECO Runs, section 5).
 Corner    ``clk``, 1.0  ``clk``, 1.1  ``clk``, 1.2  ``cfg_clk``,  ``cfg_clk``,  ``cfg_clk``,
           (ps)          (ps)          (ps)          1.0           1.1           1.2
 ========  ============  ============  ============  ============  ============  ============
-SS        515           515           505.5         100           101           125.0
-TT        401           401           392.5         78            78            92.6
-FF        337           337           328.1         66            66            74.5
+SS        515           515           513.1         100           101           102.7
+TT        401           401           402.9         78            78            77.6
+FF        337           337           341.4         66            66            63.3
 ========  ============  ============  ============  ============  ============  ============
 
-The 1.2 columns are the recording run of release 1.2 at commit c2579a9
-(Sign-off Runs, section 11), which is not released: its ``clk`` mean lies
-4 to 5 ps under the 5 ps that the chip allows about 1.1's at every corner,
-and is listed as open. Its ``cfg_clk`` mean is 16 to 24 ps later than
-1.1's; the register port's 2.0 ns budget counts from it.
+The 1.2 columns are the second recording run of release 1.2, on the build
+of commit 6280622 (Sign-off Runs, section 12), which is not released. Its
+``clk`` mean lies within the 5 ps that the chip allows about 1.1's at
+every corner, at FF 0.6 ps inside; the first recording run (section 11)
+read 505.5, 392.5 and 328.1 ps. Its ``cfg_clk`` mean lies within 3 ps of
+1.1's (+1.7, -0.4 and -2.7 ps); the register port's 2.0 ns budget
+counts from it.
 
 The port registers lie within 34 ps of the mean arrival in both releases
 (the sign-off command's port skew). A chip that clocks the neighbour at the pin's time
@@ -177,25 +179,26 @@ Total                        189.5
 
 Release 1.2 judges power over the stream of the workload run, from the
 ``clk`` edge that takes the first atom to the one that takes the last,
-2,087 cycles. On that window the recording run of release 1.2 (commit
-c2579a9, not released) gave the block 298.3 mW at TT, split below. No
-SRAM clock is gated, so no figure rests on an SRAM estimate beyond the
-8 mW each that the SRAMs carry as in release 1.0.
+2,087 cycles. On that window the second recording run of release 1.2
+(build of commit 6280622, not released) gave the block 297.4 mW at TT,
+split below. No SRAM clock is gated, so no figure rests on an SRAM
+estimate beyond the 8 mW each that the SRAMs carry as in release 1.0.
 
 ===========================  ========  ===============================================
 Part                         mW        Source
 ===========================  ========  ===============================================
 Eight SRAMs                  88.7      24.7 from their Liberty, plus 8 each
-Eight tiles                  179.7     22.46 each, from the tile's own sign-off in
+Eight tiles                  178.6     22.33 each, from the tile's own sign-off in
                                        the same run
-Top's own cells              29.9      of which 5.1 is clock
-Total                        298.3
+Top's own cells              30.1      of which 5.2 is clock
+Total                        297.4
 ===========================  ========  ===============================================
 
 Release 1.1 drew 25.13 mW a tile and 33.78 mW of the top's own cells on
 the same window. At that run's window power the tile's static drop read
-0.546% on VDD, over its 0.5% share, and the top's 2.16%; the tile's drop
-is listed as open.
+0.340% on VDD and 0.255% on VSS, within its 0.5% share, with M3 straps
+that join the tile's M2 rails between its M5 straps (the first recording
+run read 0.546% without them), and the top's 2.15   %.
 
 6 Estimates and Views of Limited Standing
 =========================================

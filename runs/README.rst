@@ -55,6 +55,11 @@ top trial, area price       sign-off part  \-     \-   \-     \-        \-   242
 top trial, spend slack      sign-off part  \-     \-   \-     \-        \-   242,377 die  power
 tile sign-off, 1.2 record   sign-off       +10.3  0    +8.1   0         0    21,453 die   signoff
 top sign-off, 1.2 record    sign-off       +17.6  0    +9.5   0         0    242,377 die  signoff
+top trial, 1.1 pins         recovery       +18.3  0    +8.4   \-        \-   242,377 die  signoff
+top trial, trunk 3 wide     recovery       +28.2  0    +8.3   \-        \-   242,377 die  signoff
+flat timing, 1.2 record 2   both levels    +2.5   0    +8.5   \-        \-   \-           signoff
+tile sign-off, 1.2 second   sign-off       +17.1  0    +7.7   0         0    21,453 die   signoff
+top sign-off, 1.2 second    sign-off       +15.5  0    +3.1   0         0    242,377 die  signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records

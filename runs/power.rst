@@ -175,6 +175,33 @@ Both goals are met in that run. The same run failed the tile's static drop
 and the top's clock arrival goals (Sign-off Runs, section 11), so release
 1.2 is not signed off yet.
 
+The second recording run of release 1.2 (Sign-off Runs, section 12), on
+the build of commit 6280622 with the tile's M3 rail straps, its recovery
+floor of 14 ps, the top's pins from release 1.1 and the top's recovery on
+the kit's via resistances, measured both levels again on the window:
+
+===============================  ==========  ==========  ==========  ==========
+Figure                           Tile, 1.1   Tile, 1.2   Top, 1.1    Top, 1.2
+===============================  ==========  ==========  ==========  ==========
+Power less macros                25.13       22.33       33.78       30.08
+Internal                         14.21       12.23       \-          \-
+Switching                        10.53       9.82        \-          \-
+Leakage                          0.40        0.27        \-          \-
+Clock                            5.02        3.58        5.80        5.15
+Sequential                       9.54        8.66        10.39       10.13
+Combinational                    10.57       10.09       17.60       14.79
+Goal                             \-          22.61       \-          30.40
+Change                           \-          -11.2%      \-          -11.0%
+===============================  ==========  ==========  ==========  ==========
+
+The tile drew 0.13 mW less than in the first recording run although its
+recovery stage keeps 14 ps of setup in place of 6 and swapped 4,163 cells
+to LVT in place of 5,710: its routed tile came out with less power before
+recovery (17.05 mW at the stage's TT estimate, against 17.31), with the
+M3 straps and another route. The top's recovery slowed 50 cells on paths
+from the ports to restore hold, 49 of them from LVT to RVT, and swapped
+3,390 data cells and 752 of its 836 tree buffers to LVT.
+
 5 What Was Not Run
 ==================
 
@@ -182,6 +209,6 @@ and the top's clock arrival goals (Sign-off Runs, section 11), so release
   build (section 3). The trial builds of steps 2 and 3 ran on four and
   three threads where the flow uses six.
 * The cluster case was not measured again on release 1.2.
-* The power was not measured again after commit cd2101a, which changes
-  only a check of the RTL and leaves the tile's synthesized netlist the
-  same.
+* The power of the first recording run was not measured again after
+  commit cd2101a, which changes only a check of the RTL and leaves the
+  tile's synthesized netlist the same; the second recording run holds it.

@@ -5,20 +5,20 @@ oolong_pie,bench_interactions_per_cycle,7.8161
 oolong_pie,bench_sorted_atoms_per_cycle,0.6333
 oolong_pie,bench_stream_end_ns,4050.96
 oolong_pie,bench_stream_start_ns,2153.88
-oolong_pie,cell_area_um2,7234.52
+oolong_pie,cell_area_um2,7239.41
 oolong_pie,core_area_um2,240252
 oolong_pie,die_area_um2,242377
 oolong_pie,excepted_endpoints,2724
 oolong_pie,exceptions,15
-oolong_pie,hold_slack_ns,0.009494
+oolong_pie,hold_slack_ns,0.00307
 oolong_pie,max_delays_ns,17.454
-oolong_pie,own_power_mw,29.8914
+oolong_pie,own_power_mw,30.0779
 oolong_pie,period_ns,0.909
-oolong_pie,power_mw,298.26
-oolong_pie,setup_slack_ns,0.017621
-oolong_pie,synth_cells,28114
+oolong_pie,power_mw,297.4
+oolong_pie,setup_slack_ns,0.01545
+oolong_pie,synth_cells,28101
 oolong_pie,timed_endpoints,49126
-oolong_pie,wire_length_um,1.07592e+06
+oolong_pie,wire_length_um,1.09582e+06
 oolong_pie_eco,bench_atoms_per_cycle,0.9808
 oolong_pie_eco,bench_cycles,2088
 oolong_pie_eco,bench_interactions_per_cycle,7.8161
@@ -42,15 +42,15 @@ pie_tile,bench_interactions_per_cycle,7.8161
 pie_tile,bench_sorted_atoms_per_cycle,0.6333
 pie_tile,bench_stream_end_ns,4050.96
 pie_tile,bench_stream_start_ns,2153.88
-pie_tile,cell_area_um2,13010.9
+pie_tile,cell_area_um2,13054.1
 pie_tile,core_area_um2,20685.4
 pie_tile,die_area_um2,21453.4
 pie_tile,excepted_endpoints,0
 pie_tile,exceptions,4
-pie_tile,hold_slack_ns,0.008124
+pie_tile,hold_slack_ns,0.007712
 pie_tile,period_ns,0.909
-pie_tile,power_mw,22.4574
-pie_tile,setup_slack_ns,0.010317
+pie_tile,power_mw,22.3266
+pie_tile,setup_slack_ns,0.017109
 pie_tile,synth_cells,62117
 pie_tile,timed_endpoints,74962
-pie_tile,wire_length_um,681895
+pie_tile,wire_length_um,653410

@@ -644,3 +644,161 @@ stage's own terms with every buffer in SLVT; no share of the tree and no
 trunk choice came within 4 ps of its aim (best 492.8, 389.8 and 334.3 ps),
 so the stage stopped, as it is written to. The pins and the arrival are
 therefore open together.
+
+12 Second Recording Run of 1.2
+==============================
+
+The items that the first recording run left open were mended in commits
+83214b4 to 6280622, and both levels were built again in the mainline's
+build: the tile with ``make views-tile`` and the top, whose pins had
+moved, with ``make gds-top``. A second top build of the same commit, made
+by another make call with the default cores, came out with the same
+recovery figures to 0.1 ps. The tile's sign-off ran twice with
+``--record`` on that build: the first run read every item but one as
+passed and failed on the pending row of the drop, under which nothing
+failed any more; the row was removed (commit e13a6af) and the second run
+is the one recorded here. The top's sign-off followed with ``--record``.
+
+What changed against section 11, and what it gave:
+
+* Tile drop. M3 straps, two tracks a pair, join the M2 rails midway
+  between the M5 pairs (commit 83214b4), so that the rail under the
+  output port buffers shares its current with the rails above and below.
+  A drop analysis in OpenROAD of the first recording build's layout with
+  that run's instance powers read 0.546% with the old grid and 0.355% with
+  the straps; the rebuilt tile read 0.340% on VDD and 0.255% on VSS in
+  sign-off, at the window's 22.33 mW.
+* Flat timing. The tile's recovery stage keeps 14 ps of setup at SS in
+  place of 6 (commit 83214b4); it reached 14.0 ps.
+* Top pins. The floorplan writes each of release 1.1's 735 pin rectangles
+  from its list (commits c80a81b and 6280622). Placing each pin by its
+  centre first rounded the 0.069 um sides to 0.070 um, which the pin check
+  found on 734 pins.
+* Top arrival. The layout tool's extraction leaves out the kit's via
+  resistances (its SPEF of the first recording build was the same byte
+  for byte with them set and without); timed on it the mean read 500.4
+  ps at SS where sign-off read 505.5, and OpenROAD's extraction of the same
+  DEF with the kit's via resistances read 505.5. The recovery stage now
+  times the routed top on that extraction and aims at 515, 401 and 337 ps
+  directly (commit 0a027a7). Its second session reads the constraints
+  afresh, so that the port budgets count from the register nearest the
+  new mean as in sign-off; there the new tree read hold at FF at -2.5 ps
+  on paths from the ports, which 50 cells of those paths (49 of them from LVT to RVT) mended by taking
+  a slower twin of their threshold voltage (3.0 ps after). The stage read
+  the mean at 513.2, 403.0 and 341.4 ps, with the trunk L/SL/SL/L and
+  752 of 836 tree buffers in LVT; its own limit of 4 ps was missed at FF
+  by 0.4 ps and reported.
+* The arrival check of the project's own (``make check-arrival``, commit
+  b122600) read the rebuilt top at 513.1, 402.9 and 341.4 ps and passed.
+
+The tile's recorded run (``signoff run signoff/pie_tile.toml -j 14
+--record``, from 18:28 to 19:21 on 2026-12-21, with nothing else running)
+signed off:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2884 s
+   SIGNOFF PASS pie_tile: 28 passed; not applicable: frozen, macros, antenna,
+                rebuilt, levels, record
+
+Its first run, on the same build, had read the same figures. A third run
+between them stopped after its first checks when the machine ran out of
+memory with a CI run beside it, and is not counted. The top's recorded run
+followed on the same build:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 390 s
+   PASS  drc          3 of 3 items passed, 3844 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+           own_power_mw 30.078 (at most 30.4)
+           clock_arrival_clk_func_SS_ns 0.51311 (0.51 to 0.52)
+           clock_arrival_clk_func_TT_ns 0.4029 (0.396 to 0.406)
+           clock_arrival_clk_func_FF_ns 0.34141 (0.332 to 0.342)
+   SIGNOFF PASS oolong_pie: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+It ran from 19:21 to 20:35 with 14 jobs and nothing else running. Both
+power goals are met: the tile at 22.33 mW (-11.2% against 25.13) and the
+top's own logic at 30.08 mW (-11.0% against 33.78). The top's whole power
+was 297.40 mW, of which 267.32 mW of macros: the eight SRAMs at 88.71 mW
+and the eight tiles at 22.327 mW each.
+
+The figures of both runs are listed below.
+
+=========================  ============  ============
+Figure                     pie_tile      oolong_pie
+=========================  ============  ============
+setup_slack_func_SS_ns     0.017109      0.015450
+hold_slack_func_FF_ns      0.007712      0.003070
+setup_slack_shift_SS_ns    2.478440      0.689107
+clock_arrival_clk, SS      0.1961        0.5131
+clock_arrival_clk, TT      0.1497        0.4029
+clock_arrival_clk, FF      0.1252        0.3414
+clock_skew_ns              0.037         0.060
+port_skew_ns               0.014         0.028
+ir_drop_pct                0.340         2.146
+power_mw                   22.327        297.400
+macro_power_mw             0             267.322
+own_power_mw               \-            30.078
+die_area_um2               21,453.4      242,377
+placed_cells               71,814        42,447
+drc_violations             0             0
+lines, branches            100%, 100%    100%, 100%
+mutants, control           100%, 100%    90%, 95%
+rtl_simulation_s           29.4          31.2
+=========================  ============  ============
+
+The project's checks ran on the mainline's build of commit 6280622, each
+by its make target before the sign-off runs. The top was built twice, the
+second time by a make call with the default cores, and the second top is
+the one signed off; both came out of the recovery stage with the same
+figures, and the arrival check's figures on the first equal sign-off's on
+the second. The arrival, pin, flat-timing, floorplan, scan-shift, reset,
+clock-tree and SLVT checks read the first top; equivalence, the drop, the
+hand-off check and the planted faults read the second.
+
+.. code-block:: text
+
+   equiv-top          EQUIVALENT (exit 0)
+   check-floorplan    34 passed, 0 failed
+   check-scan-shift   89 passed, 0 failed
+   check-reset-x       6 passed, 0 failed
+   check-flat-timing  12 passed, 0 failed   setup.func.SS +2.5 ps, hold.func.FF +8.5 ps
+   check-clock-tree    3 passed, 0 failed   insertion 546.0 ps, skew 71.1 ps
+   check-slvt          1 passed, 0 failed   11.13% (tile 11.80%, top 2.13%)
+   check-ir            6 passed, 0 failed   0.95% VDD, 1.25% VSS
+   check-pins         PASS pins.pie_tile, PASS pins.oolong_pie (735 signal pins as released)
+   check-arrival       3 passed, 0 failed   513.1, 402.9 and 341.4 ps
+   check-handoff      71 passed, 0 failed
+
+The planted faults of ``test-check-pins`` (4), ``test-check-ir`` (5),
+``test-check-arrival`` (2), ``test-equiv-top``, ``test-check-scan-shift``
+(12) and ``test-check-reset-x`` (2) were each caught on this build.
+
+The arrival moves from build to build with the tree that the clock tree
+builder makes. With every tree buffer in SLVT, the stage read 473.6, 377.5
+and 324.7 ps on the build with the pins placed by centre and 507.2, 400.4
+and 340.2 ps on the rebuild with the exact rectangles; the first reached
+516.7, 403.2 and 338.6 ps with the whole tree in LVT. Its knobs move SS
+about three times as far as FF, so a base as late as the rebuild's meets
+the windows only near FF's upper edge, as it does here. Two trials in
+folders of their own, with the first recording run's tile views, read
+521.7, 411.9 and 350.5 ps at SLVT with the pins placed by centre, and the
+same within 0.6 ps with the trunk's wires three tracks wide in place of
+two, since the extraction rules give each layer one resistance per length
+whatever the width; neither was kept.
+
+Flat timing of the rebuilt levels passed all 12 items, with setup at SS
++2.5 ps and hold at FF +8.5 ps (``make check-flat-timing``, before the
+sign-off runs). Release 1.2's flat worst path is now at the top: from
+``u_crossbar.g_center[2].u_center.data_out[109]`` through 17 cells to the
+enable of the clock gate ``u_crossbar.g_leg[6].u_switch.u_gate.u_icg``,
+a gating check of the crossbar switch's enable that release 1.2 added
+(commit 7409727). The gate sits near the root of its branch and is
+clocked 160 ps before the registers, which leaves the enable less of the
+period. The flat check times the top on the layout tool's extraction and
+read 2.5 ps there, as the top's final stage did, while the recovery stage,
+on OpenROAD's extraction with the kit's via resistances, kept 15 ps at SS
+over the whole top. The tile's own worst path in flat timing, 7.6 ps under
+its recovery stage's reading in section 11, now lies above 2.5 ps.
