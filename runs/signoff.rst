@@ -653,11 +653,13 @@ The items that the first recording run left open were mended in commits
 build: the tile with ``make views-tile`` and the top, whose pins had
 moved, with ``make gds-top``. A second top build of the same commit, made
 by another make call with the default cores, came out with the same
-recovery figures to 0.1 ps. The tile's sign-off ran twice with
+recovery figures to 0.1 ps. The tile's sign-off ran three times with
 ``--record`` on that build: the first run read every item but one as
 passed and failed on the pending row of the drop, under which nothing
-failed any more; the row was removed (commit e13a6af) and the second run
-is the one recorded here. The top's sign-off followed with ``--record``.
+failed any more; the row was removed (commit e13a6af); the second run
+stopped after its first checks when the machine ran out of memory with a
+CI run beside it, and is not counted; the third is the one recorded here.
+The top's sign-off followed with ``--record``.
 
 What changed against section 11, and what it gave:
 
@@ -701,10 +703,8 @@ signed off:
    SIGNOFF PASS pie_tile: 28 passed; not applicable: frozen, macros, antenna,
                 rebuilt, levels, record
 
-Its first run, on the same build, had read the same figures. A third run
-between them stopped after its first checks when the machine ran out of
-memory with a CI run beside it, and is not counted. The top's recorded run
-followed on the same build:
+Its first run, on the same build, had read the same figures. The top's
+recorded run followed on the same build:
 
 .. code-block:: text
 
