@@ -299,7 +299,9 @@ listed below with the change made and the test or run that answers each.
        first recording build at sign-off's 505.5, 392.5 and 328.1 ps and
        failed, caught the trunk planted in RVT, and read the rebuilt top
        of commit 6280622 at 513.1, 402.9 and 341.4 ps: within the windows,
-       0.6 ps inside at FF (Sign-off Runs, section 12).
+       0.6 ps inside at FF (Sign-off Runs, section 12). The release run
+       at commit 4db42a4 read the same figures in sign-off and in the
+       check (section 13).
    * - P5
      - The levers first ranked (clock gating of tables, slots, window and
        pipelines, and SRAM enables) were already in 1.1, and leakage is a

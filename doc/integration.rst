@@ -95,13 +95,13 @@ TT        401           401           402.9         78            78            
 FF        337           337           341.4         66            66            63.3
 ========  ============  ============  ============  ============  ============  ============
 
-The 1.2 columns are the second recording run of release 1.2, on the build
-of commit 6280622 (Sign-off Runs, section 12), which is not released. Its
-``clk`` mean lies within the 5 ps that the chip allows about 1.1's at
-every corner, at FF 0.6 ps inside; the first recording run (section 11)
-read 505.5, 392.5 and 328.1 ps. Its ``cfg_clk`` mean lies within 3 ps of
-1.1's (+1.7, -0.4 and -2.7 ps); the register port's 2.0 ns budget
-counts from it.
+The 1.2 columns are the release run of release 1.2 at commit 4db42a4
+(Sign-off Runs, section 13), whose figures equal those of its second
+recording run (section 12). Its ``clk`` mean lies within the 5 ps that the
+chip allows about 1.1's at every corner, at FF 0.6 ps inside; the first
+recording run (section 11) read 505.5, 392.5 and 328.1 ps. Its
+``cfg_clk`` mean lies within 3 ps of 1.1's (+1.7, -0.4 and -2.7 ps); the
+register port's 2.0 ns budget counts from it.
 
 The port registers lie within 34 ps of the mean arrival in both releases
 (the sign-off command's port skew). A chip that clocks the neighbour at the pin's time
@@ -179,10 +179,11 @@ Total                        189.5
 
 Release 1.2 judges power over the stream of the workload run, from the
 ``clk`` edge that takes the first atom to the one that takes the last,
-2,087 cycles. On that window the second recording run of release 1.2
-(build of commit 6280622, not released) gave the block 297.4 mW at TT,
-split below. No SRAM clock is gated, so no figure rests on an SRAM
-estimate beyond the 8 mW each that the SRAMs carry as in release 1.0.
+2,087 cycles. On that window the release run of release 1.2 at commit
+4db42a4 (Sign-off Runs, section 13) gave the block 297.4 mW at TT, split
+below. No SRAM clock is gated, so no figure rests on an SRAM estimate
+beyond the 8 mW each that the SRAMs carry as in release 1.0, and no SRAM
+clock saving is claimed.
 
 ===========================  ========  ===============================================
 Part                         mW        Source
@@ -195,10 +196,10 @@ Total                        297.4
 ===========================  ========  ===============================================
 
 Release 1.1 drew 25.13 mW a tile and 33.78 mW of the top's own cells on
-the same window. At that run's window power the tile's static drop read
-0.340% on VDD and 0.255% on VSS, within its 0.5% share, with M3 straps
-that join the tile's M2 rails between its M5 straps (the first recording
-run read 0.546% without them), and the top's 2.15   %.
+the same window (Release 1.2 Power Baseline). At the window's power the
+tile's static drop read 0.340% on VDD and 0.255% on VSS, within its 0.5%
+share, with M3 straps that join the tile's M2 rails between its M5 straps
+(the first recording run read 0.546% without them), and the top's 2.15%.
 
 6 Estimates and Views of Limited Standing
 =========================================

@@ -60,6 +60,9 @@ top trial, trunk 3 wide     recovery       +28.2  0    +8.3   \-        \-   242
 flat timing, 1.2 record 2   both levels    +2.5   0    +8.5   \-        \-   \-           signoff
 tile sign-off, 1.2 second   sign-off       +17.1  0    +7.7   0         0    21,453 die   signoff
 top sign-off, 1.2 second    sign-off       +15.5  0    +3.1   0         0    242,377 die  signoff
+tile sign-off, release 1.2  sign-off       +17.1  0    +7.7   0         0    21,453 die   signoff
+top sign-off, release 1.2   sign-off       +15.5  0    +3.1   0         0    242,377 die  signoff
+flat timing, release 1.2    both levels    +2.5   0    +8.5   \-        \-   \-           signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records

@@ -32,6 +32,17 @@ tile-4      closing run (3695629)         PASS             81          this file
 top-6       closing run (3695629)         PASS             88          this file
 tile-5      release 1.1 run (8540160)     PASS             64          this file
 eco-top-1   release 1.1 run (8540160)     PASS             72          this file
+tile-6      1.2 recording (c2579a9)       FAIL, ir         63          this file
+top-7       1.2 recording (c2579a9)       FAIL, 4 checks   91          this file
+tile-7      1.2 second build (6280622)    FAIL, pending    \-          this file
+tile-8      1.2 second build (6280622)    stopped, memory  \-          this file
+tile-9      1.2 second record (6280622)   PASS             53          this file
+top-8       1.2 second record (6280622)   PASS             74          this file
+tile-10     1.2 clone without the lock    PASS, lock N/A   about 50    this file
+            (4db42a4)
+top-9       1.2 clone without the lock    stopped          \-          this file
+tile-11     release 1.2 run (4db42a4)     PASS             50          this file
+top-10      release 1.2 run (4db42a4)     PASS             70          this file
 ==========  ============================  ===============  ==========  ==================
 
 2 Top, First Run
@@ -802,3 +813,117 @@ read 2.5 ps there, as the top's final stage did, while the recovery stage,
 on OpenROAD's extraction with the kit's via resistances, kept 15 ps at SS
 over the whole top. The tile's own worst path in flat timing, 7.6 ps under
 its recovery stage's reading in section 11, now lies above 2.5 ps.
+
+13 Release Run of 1.2
+=====================
+
+The release run of release 1.2 is one call of ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone at commit 4db42a4, with
+``build/`` a link to an empty folder under ``/var/cache`` and an empty
+HOME. It started at 22:30 on 2026-12-21 and ended at 01:10:52 on
+2026-12-22 with exit status 0, after 160 min 48 s, with nothing else
+running. With ``--release`` the sign-off command applies its release bars,
+allows no open item, and compares each level's main figures with
+``runs/signoff.csv``, as written by the second recording run (section 12).
+
+A first call at the same commit, from 21:04, ran in a clone that had no
+locked files beside it: the tile signed off with the lock check not
+applicable, and the call was stopped at about 22:29 during the top's sign-off,
+so that the release run would compare the locked bench and case data as
+the recording runs had. Its tile figures equal those below; it is not
+counted.
+
+==================================  =============  ============
+Step                                Ended          Time
+==================================  =============  ============
+tile, synthesis to views and GDS    22:46:48       16 min 44 s
+top, synthesis to GDS               22:54:19       7 min 31 s
+hand-off views                      22:57:06       2 min 47 s
+tile sign-off, 14 jobs              23:47:22       50 min 16 s
+top sign-off, 14 jobs               00:57:01       69 min 39 s
+``make checks``                     01:10:52       13 min 51 s
+==================================  =============  ============
+
+The verdict lines:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  power        3 of 3 items passed, 2519 s
+   PASS  ir           2 of 2 items passed, 2739 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 273 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pie_tile: 29 passed; not applicable: frozen, macros, antenna,
+                rebuilt, levels
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 3914 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 251 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS oolong_pie: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both reports hold ``release: true`` and no check that was not run. The
+goals passed at both levels: the tile's power at 22.327 mW (at most
+22.61) and its die at 21,453 um2; the top's own power at 30.078 mW (at
+most 30.4), its die, both throughput goals, and the mean clk arrival
+0.51311, 0.4029 and 0.34141 ns (windows 0.51 to 0.52, 0.396 to 0.406 and
+0.332 to 0.342). The figures equal those of the second recording run,
+apart from the bench's time, which the record does not compare:
+
+=========================  ============  ============
+Figure                     pie_tile      oolong_pie
+=========================  ============  ============
+setup_slack_func_SS_ns     0.017109      0.015450
+hold_slack_func_FF_ns      0.007712      0.003070
+setup_slack_shift_SS_ns    2.478444      0.689107
+clock_arrival_clk, SS      0.1961        0.5131
+clock_arrival_clk, TT      0.1497        0.4029
+clock_arrival_clk, FF      0.1252        0.3414
+clock_arrival_cfg_clk      \-            0.1027, 0.0776, 0.0633
+clock_skew_ns              0.037         0.060
+port_skew_ns               0.014         0.028
+ir_drop_pct                0.340         2.146
+power_mw                   22.327        297.400
+macro_power_mw             0             267.322
+own_power_mw               \-            30.078
+clock_power_mw             3.576         5.153
+sequential_power_mw        8.663         10.130
+combinational_power_mw     10.087        14.794
+leakage_power_mw           0.274         1.112
+die_area_um2               21,453.4      242,377
+synth_cells                62,117        28,101
+placed_cells               71,814        42,447
+drc_violations             0             0
+lines, branches            100%, 100%    100%, 100%
+mutants, control           100%, 100%    90%, 95%
+rtl_simulation_s           31.1          32.7
+=========================  ============  ============
+
+The top's recovery stage in the call read the mean at 513.2, 403.0 and
+341.4 ps with the trunk L/SL/SL/L and 752 of 836 tree buffers in LVT, as
+in section 12, and reported its own 4 ps aim missed at FF by 0.4 ps. The
+call's ``make checks`` passed every item:
+
+.. code-block:: text
+
+   equiv-top          EQUIVALENT (exit 0)
+   check-floorplan    34 passed, 0 failed
+   check-scan-shift   89 passed, 0 failed
+   check-reset-x       6 passed, 0 failed
+   check-flat-timing  12 passed, 0 failed   setup.func.SS 2.5 ps, hold.func.FF 8.5 ps
+   check-clock-tree    3 passed, 0 failed   insertion 546.0 ps, skew 71.1 ps
+   check-slvt          1 passed, 0 failed   11.13 % (tile 11.80 %, top 2.13 %)
+   check-ir            6 passed, 0 failed   VDD 0.95%, VSS 1.25%
+   check-pins         PASS pins.pie_tile, PASS pins.oolong_pie (735 signal pins as released)
+   check-arrival       3 passed, 0 failed   513.1, 402.9 and 341.4 ps over 10,555 registers
+   check-handoff      71 passed, 0 failed
+
+Not run or not judged: the drc checks read a fifth of each die, in windows
+that the command draws (44 of the tile's 216 windows and 489 of the top's
+2,444); the scan shift simulation has no delays; the tile's rtl check
+rests 18,505 of its 55,734 compare points on 20,000 random cycles, not on
+a proof; the planted faults of the project's checks (``make test-checks``)
+are not part of the call and were run afterwards on its build (below).
