@@ -926,4 +926,11 @@ that the command draws (44 of the tile's 216 windows and 489 of the top's
 2,444); the scan shift simulation has no delays; the tile's rtl check
 rests 18,505 of its 55,734 compare points on 20,000 random cycles, not on
 a proof; the planted faults of the project's checks (``make test-checks``)
-are not part of the call and were run afterwards on its build (below).
+are not part of the call.
+
+``make test-checks`` ran afterwards in the same clone on the call's build,
+from 01:13 to 01:50, and caught every planted fault: the inverted
+near-count bit in equivalence (NOT-EQUIVALENT, exit 1), 38 of the
+floorplan and scan check, 12 of the scan shift check (whose unchanged case
+passed), 2 of the reset check, 5 of the drop check, 4 of the pin check
+and 2 of the arrival check (the trunk in RVT and a missing DEF).
