@@ -75,9 +75,13 @@ and both clocks run at 100 MHz. In ``func`` mode both are 0.
 ``atom_in_ready`` is 1 only during step 2 of a pass of a run (Block
 Specification, section 4), while the tiles have room. Each accepted record
 is broadcast to every tile. The record flagged last ends the stream of its
-pass. The next pass then reads its stored atoms, and ``atom_in_ready`` stays
-0 for about 36 cycles. After the last pass of a run, ``atom_in_ready`` stays
-0 until the next ``START``.
+pass. The next pass then reads its stored atoms: with nothing holding it,
+the first record of the next pass can be taken 35 ``clk`` cycles after the
+record flagged last, so ``atom_in_ready`` is 0 at the 34 edges between.
+Later in a pass it is 0 only while the block's buffers are full behind the
+force port, or while a tile holds the pass's first atom (section 6, two
+passes with the same sum bank). After the last pass of a run,
+``atom_in_ready`` stays 0 until the next ``START``.
 
 3.2 Force stream out (east)
 ---------------------------
@@ -95,7 +99,10 @@ as stored atom i, where i is the load pointer, and the pointer then
 advances by one, wrapping from 1023 to 0. The pointer is 0 after a reset of
 the ``clk`` domain and after a ``LOAD_RESTART`` command. ``load_ready`` is 0
 while a run is active, so a load never overwrites a block that the run has
-yet to read.
+yet to read. ``load_ready`` is 1 while no run is active, from the third
+rising edge of ``clk`` after ``rst_n`` rises and from the edge after a run
+ends. A record accepted at the edge that performs ``START`` is written
+before the run reads the stored-atom memory, and the run sees it.
 
 3.4 Force memory unload (north)
 -------------------------------
@@ -115,8 +122,11 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, and holds them until ``reg_ack`` is 1. It then lowers
 ``reg_req`` and waits for ``reg_ack`` to fall before the next request.
 ``reg_rdata`` is valid for a read while ``reg_ack`` is 1. The request and
-acknowledge each cross through two flops, so an access takes about 6
-``cfg_clk`` cycles when the block is idle.
+acknowledge each cross through two flops. With the block idle and ``clk``
+at its rated frequency, ``reg_ack`` rises 3 ``cfg_clk`` cycles after
+``reg_req`` rises and falls 3 cycles after ``reg_req`` falls. ``cfg_clk``
+may stop between accesses. The ``clk`` domain needs it only for register
+accesses.
 
 Every write is held, with ``reg_ack`` at 0, until the block is idle: no run
 is active, no clear and no unload is in progress. A write during a pass
@@ -159,9 +169,12 @@ Address    Name                Access  Reset      Fields
 0x012      ``NEAR_COUNT``      RO      0          31:0 near pairs taken by the crossbar
                                                       since the ``START`` of the current or
                                                       last run, modulo 2^32 (1.1 only)
-0x100+s    ``NARROW_s``        WO      kept       15:0 a, 31:16 b of narrow segment s (0-7)
-0x200+2s   ``NEAR_A_s``        WO      kept       23:0 a of near segment s (0-15)
-0x201+2s   ``NEAR_BC_s``       WO      kept       15:0 b, 31:16 c of near segment s
+0x100+s    ``NARROW_s``        WO      kept       15:0 a, 31:16 b of narrow segment s (0-7),
+                                                      reads as 0
+0x200+2s   ``NEAR_A_s``        WO      kept       23:0 a of near segment s (0-15), reads
+                                                      as 0
+0x201+2s   ``NEAR_BC_s``       WO      kept       15:0 b, 31:16 c of near segment s,
+                                                      reads as 0
 =========  ==================  ======  =========  ===========================================
 
 Registers marked kept are not changed by a reset. Their value after power-up
@@ -220,7 +233,8 @@ While the ``cfg_clk`` domain is in reset, ``reg_ack`` and ``reg_rdata`` are
 0, from the first rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls. The
 ``clk`` domain keeps running. An access whose request overlaps ``cfg_rst_n``
 may have taken effect, at most once. If ``reg_req`` is still 1 after the
-release, ``reg_ack`` rises again for that same access.
+release, the access is performed exactly once, and ``reg_ack`` rises again
+for it.
 
 5.3 ``rst_n`` with ``test_mode`` at 1
 -------------------------------------
@@ -297,6 +311,11 @@ is counted                              performs the ``START``. Requests loaded
                                         more than two cycles.
 Access in the first cycle after a       Performed once the synchronized reset
 reset                                   has released (section 5).
+``LOAD_RESTART`` and a load in the      The record accepted at the edge that
+same cycle                              performs ``LOAD_RESTART`` is written
+                                        at the old pointer. The pointer then
+                                        reads 0, and the next record is
+                                        written as stored atom 0.
 Two passes with the same sum bank       The first atom of the later pass waits
                                         until the earlier pass's sums have
                                         left the tile.

@@ -227,14 +227,18 @@ listed below.
 ======  ==========================================================  ============
 Step    Action                                                      Cycles
 ======  ==========================================================  ============
-1       Read the 32 stored atoms of the block (8 words from each    about 36
-        stored-atom SRAM) and broadcast them as load words
+1       Read the 32 stored atoms of the block (8 words from each    Interface,
+        stored-atom SRAM) and broadcast them as load words          3.1
 2       Broadcast streamed atoms from the west port, one a cycle,   stream
         up to and including the record flagged last                 length
 3       Drain the pipelines and send the last force results         about 40
 4       Send each tile's four stored-atom sums to the spine and     about 20
         add them into the force-sum SRAMs
 ======  ==========================================================  ============
+
+Step 1 takes the gap between two streams that the Oolong-PIE Interface
+gives in section 3.1. The cycle counts of steps 3 and 4 are typical for the
+reference workload, not bounds.
 
 Stored atom ``32b + j`` goes to tile ``j mod 8``, slot ``j / 8``, so spatial
 neighbours in memory land in different tiles. Load words are broadcast in

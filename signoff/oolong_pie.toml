@@ -83,7 +83,7 @@ lef = "$tile_views/pie_tile.lef"
 gds = "$tile_views/pie_tile.gds"
 lib = { slow = "$tile_views/pie_tile_ss.lib", typical = "$tile_views/pie_tile_tt.lib", fast = "$tile_views/pie_tile_ff.lib" }
 
-# Scan ports carry no functional data; they keep 30% of the period inside.
+# Scan ports carry no functional data; they take 30% of the period outside.
 [[timing.port]]
 name = "scan_*"
 input_ns = [0.0, 0.2727]
