@@ -75,7 +75,7 @@ if {![info exists ::env(FLOW_PATCH)]} {
   # The tree builder drives the registers from SLVT buffers. Their LVT twins
   # draw less and, having the same footprint and pins, change no wire. Each
   # one put the registers behind it later, at SS by about three times as
-  # much as at FF, and the trunk's buffers, each in L or SL, move
+  # much as at FF, and the trunk's buffers, each in R, L or SL, move
   # every register alike. A share of the tree's buffers, leaves first, and
   # a flavour for each trunk buffer are chosen together to hold the mean
   # clk arrival nearest to the chip's: 515, 401 and 337 ps at SS, TT and FF
@@ -88,7 +88,7 @@ if {![info exists ::env(FLOW_PATCH)]} {
   # any by more than 4 ps.
   set arrival_target {slow 515.0 fast 337.0 typ 401.0}
   set arrival_limit  4.0
-  set tree_steps     10
+  set tree_steps     20
 
   proc clock_means {} {
     set means {}
@@ -178,7 +178,7 @@ if {![info exists ::env(FLOW_PATCH)]} {
   set choices [list {}]
   foreach name $trunk {
     set longer {}
-    foreach choice $choices { foreach flavour {L SL} { lappend longer [concat $choice $flavour] } }
+    foreach choice $choices { foreach flavour {R L SL} { lappend longer [concat $choice $flavour] } }
     set choices $longer
   }
   set best_error 1e30

@@ -60,6 +60,39 @@ global_connect
 save_stage $build timing
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Timing-driven placement pulls each clock gate toward the source of its
+# enable. The load record's gate stood at the north edge, up to 220 um from
+# its flops, and its tree then set the latency of the whole clk tree. A gate
+# with a flop farther than 150 um goes to the middle of its flops before
+# legalization. The others stay, since their enables from the ports have
+# little time to spare.
+set block [ord::get_db_block]
+set gate_reach 150.0
+set dbu [$block getDbUnitsPerMicron]
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set inst [$block findInst [get_property $gate full_name]]
+  lassign [$inst getLocation] gate_x gate_y
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  set farthest 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+    set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  if {$sinks == 0 || $farthest <= $gate_reach * $dbu} continue
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  puts [format "clock gate %s moved %.1f um to the middle of its %d flops" [$inst getName] \
+    [expr {(abs($sum_x / $sinks - $gate_x) + abs($sum_y / $sinks - $gate_y)) / double($dbu)}] $sinks]
+}
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 detailed_placement
