@@ -118,3 +118,22 @@ set_false_path -hold -from $reg_words -to [get_clocks clk]
 # the cfg_clk period that the second synchronizer flop adds.
 set_max_delay 909.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# The clk side follows the outcome of a reset of clk from the cfg_clk side:
+# reg_ack and the flag that marks the reset taken come back through two
+# synchronizers into clk. One clk period bounds both paths, well inside the
+# cfg_clk cycles that each round trip takes.
+set_max_delay 909.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Port readys behind the clk reset
+# ----------------------------------------------------------------------------
+# load_ready and atom_in_ready are their registers gated by the synchronized
+# reset. The reset's release finds both registers at 0 (assertions
+# ready_low_at_release in the load unit and the feeder), so neither the rise
+# of rst_n nor that of the last synchronizer flop reaches the ports. What
+# reaches them is the fall of rst_n, which is asynchronous and has no clock
+# edge to be timed against.
+set_false_path -from [list [get_ports rst_n] [get_cells {u_reset_sync.stage_2*}]] \
+  -to [get_ports {load_ready atom_in_ready}]

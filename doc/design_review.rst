@@ -73,12 +73,19 @@ test or run that covers each.
      - A register access across a reset of one domain could run zero, one
        or two times, depending on where the acknowledge was lost.
      - medium
-     - The ``clk`` side of the crossing is not reset by ``rst_n`` and
-       follows ``reg_req``. A pending access is performed once after the
-       release. An access that overlaps ``cfg_rst_n`` may have taken effect,
-       as the interface states.
+     - The ``cfg_clk`` side decides the outcome of a reset of ``clk``: an
+       access whose ``reg_ack`` has risen by the edge that takes the reset
+       is acknowledged, and any other is performed exactly once after the
+       release. A write that the tiles keep is acknowledged only once every
+       tile holds it. An access that overlaps ``cfg_rst_n`` may have taken
+       effect, as the interface states.
      - ``reset_clk`` and ``reset_cfg`` runs, each reset alone in mid-traffic
        and mid-access, with an access in the first cycle after release.
+       ``reset_clk`` checks the pending outcome of a ``RUN`` write, a read,
+       a ``CLEAR``, an ``UNLOAD`` and a ``CUTOFF_SQ`` write, the
+       acknowledged outcome of a ``RUN`` write, a ``START`` and a
+       ``CUTOFF_SQ`` write, each at the registers and, for the commands and
+       the kept setting, in the unloaded sums or the next run's results.
    * - R6
      - Popping all eight tiles at once is a loop across 320 um of spine in
        one cycle. Registered, it releases one atom every two cycles.

@@ -120,8 +120,12 @@ see a ``BUFx2`` driver and outputs a 4 fF load.
 ``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously. Each is
 released inside the block through a two-flop synchronizer, and the ports
 show the reset from the first rising edge of their clock after the pin
-falls (Oolong-PIE Interface, section 5). An access that overlaps a reset
-is performed at most once.
+falls (Oolong-PIE Interface, section 5). ``load_ready`` and
+``atom_in_ready`` fall with ``rst_n``. A register access in progress over
+a reset of ``clk`` is either acknowledged before it or performed exactly
+once after the release, and ``reg_ack`` at the third rising edge of
+``cfg_clk`` after ``rst_n`` falls tells which (Oolong-PIE Interface,
+section 5.1).
 
 With ``test_mode`` at 1 both synchronizers are bypassed and ``rst_n`` acts
 straight from the pin: one rising edge of ``clk`` with ``rst_n`` at 0 resets

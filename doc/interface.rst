@@ -124,7 +124,11 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_rdata`` is valid for a read while ``reg_ack`` is 1. The request and
 acknowledge each cross through two flops. With the block idle and ``clk``
 at its rated frequency, ``reg_ack`` rises 3 ``cfg_clk`` cycles after
-``reg_req`` rises and falls 3 cycles after ``reg_req`` falls. ``cfg_clk``
+``reg_req`` rises and falls 3 cycles after ``reg_req`` falls. A write of
+a register that the tiles keep (``CUTOFF_SQ``, ``NEAR_SQ``, the box
+bounds and the kernel tables) is acknowledged only once every tile holds
+it, 7 ``clk`` cycles after it is performed, so its ``reg_ack`` rises 2
+``cfg_clk`` cycles later than that of another access. ``cfg_clk``
 may stop between accesses. The ``clk`` domain needs it only for register
 accesses.
 
@@ -213,18 +217,39 @@ or reset.
 
 While the ``clk`` domain is in reset, ``atom_in_ready``, ``load_ready``,
 ``unload_valid`` and ``force_out_valid`` are 0, and a register access waits
-for the release. ``rst_n`` clears its synchronizer asynchronously, so these
-outputs are 0 from the first rising edge of ``clk`` after ``rst_n`` falls. A
-run, a clear or an unload in progress is abandoned, and atoms and forces in
-flight are lost. The stored-atom memory keeps its contents. A force-sum word
-that was being updated may hold its old or its new value. ``RUN``,
-``STATUS``, ``PASS_DONE``, ``LOAD_PTR`` and ``NEAR_COUNT`` return to 0.
+for the release. ``rst_n`` clears its synchronizer asynchronously.
+``atom_in_ready`` and ``load_ready`` fall with it, so that no record is
+taken at an edge that resets the logic behind them. ``unload_valid`` and
+``force_out_valid`` are 0 from the first rising edge of ``clk`` after
+``rst_n`` falls. A run, a clear or an unload in progress is abandoned, and
+atoms and forces in flight are lost. The stored-atom memory keeps its
+contents. A force-sum word that was being updated may hold its old or its
+new value. ``RUN``, ``STATUS``, ``PASS_DONE``, ``LOAD_PTR`` and
+``NEAR_COUNT`` return to 0.
 
-The ``clk`` side of the register crossing is not reset by ``rst_n``. An
-access acknowledged before the reset stays acknowledged until ``reg_req``
-falls. An access pending over the reset is performed exactly once after the
-release. An access may start in the first ``cfg_clk`` cycle after the
-release, and is performed once the synchronized reset has released.
+The register crossing takes a reset of ``clk`` at the second or third
+rising edge of ``cfg_clk`` after ``rst_n`` falls. Up to and including that
+edge ``reg_ack`` may still rise for an access that the ``clk`` side
+performed before the reset, and such an access counts as acknowledged
+before the reset, although its ``reg_ack`` rose after the fall of
+``rst_n``. After it no ``reg_ack`` rises until the release has been
+passed through. ``reg_ack`` after the third edge therefore tells the host
+how an access in progress came through:
+
+* ``reg_ack`` at 1: the access was acknowledged before the reset and is
+  subject to it, as any earlier access is. A command in progress is
+  abandoned and a register that the reset clears reads 0. ``reg_ack``
+  stays at 1 until ``reg_req`` falls.
+* ``reg_ack`` at 0: the access is pending over the reset. It is performed
+  exactly once after the release, as if issued then, and only then does
+  ``reg_ack`` rise. A read returns the value after the release.
+
+An access that starts while the ``clk`` domain is in reset, or in the
+first ``cfg_clk`` cycles after the release, is pending in the same way.
+It is performed once the synchronized reset has released and the
+``cfg_clk`` side has taken both the reset and its release, which takes a
+few ``cfg_clk`` cycles. The host needs no wait of its own, since it waits
+for ``reg_ack`` in any case.
 
 5.2 ``cfg_rst_n`` alone
 -----------------------
@@ -254,10 +279,10 @@ the next rising edge on.
 =====================  ================  ========  ===============================
 Port                   Before the edge   After it  From the next edge on
 =====================  ================  ========  ===============================
-``atom_in_ready``      unchanged         0         0 until a ``START``
+``atom_in_ready``      0                 0         0 until a ``START``
 ``force_out_valid``    unchanged         0         0 until a record is accepted
 ``unload_valid``       unchanged         0         0 until an ``UNLOAD``
-``load_ready``         unchanged         0         1 while no run is active
+``load_ready``         0                 0         1 while no run is active
 =====================  ================  ========  ===============================
 
 The block is then in the state after a reset that section 5.1 gives, and
@@ -309,8 +334,9 @@ is counted                              performs the ``START``. Requests loaded
                                         ``START`` waits for the end of the run,
                                         which follows its last request by
                                         more than two cycles.
-Access in the first cycle after a       Performed once the synchronized reset
-reset                                   has released (section 5).
+Access in the first cycle after a       Pending, and performed once the
+reset                                   crossing has passed the release to the
+                                        ``cfg_clk`` side (section 5.1).
 ``LOAD_RESTART`` and a load in the      The record accepted at the edge that
 same cycle                              performs ``LOAD_RESTART`` is written
                                         at the old pointer. The pointer then

@@ -325,7 +325,10 @@ which reads, adds and writes one force-sum word at a time on each SRAM.
 
 The register port runs on ``cfg_clk``. Its request and acknowledge cross
 through two-flop synchronizers, and the registers themselves are in the
-``clk`` domain.
+``clk`` domain. A flag set by each reset of ``clk`` crosses to ``cfg_clk``
+the same way, and ``reg_ack`` and the flag's capture cross back, so that
+the ``cfg_clk`` side decides whether an access in progress was
+acknowledged before the reset or is performed after it.
 
 6 Clocks, Resets and Modes
 ==========================

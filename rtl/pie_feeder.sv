@@ -71,6 +71,7 @@ module pie_feeder
   logic [ATOM_W-1:0]  control_word;
 
   logic               accept;
+  logic               in_ready;
   logic               last_in;
   logic               last_seen;
   logic [1:0]         west_count;
@@ -189,7 +190,10 @@ module pie_feeder
   // --------------------------------------------------------------------------
   // The port ready is a register, so a word may arrive in the cycle after the
   // ready falls. Two entries hold it, and the ready falls right after the
-  // record flagged last so that no record of the next pass slips in.
+  // record flagged last so that no record of the next pass slips in. The
+  // synchronized reset, which falls with rst_n, gates the port's ready, so
+  // that no record is taken at an edge that resets the feeder.
+  assign atom_in_ready   = in_ready && rst_n;
   assign accept          = atom_in_valid && atom_in_ready;
   assign last_in         = accept && atom_in_data[ATOM_LAST_BIT];
   assign stream_issue    = (state == STREAM) && (west_count != 2'd0) && !stop && !index_full;
@@ -211,12 +215,12 @@ module pie_feeder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_seen     <= 1'b0;
-      atom_in_ready <= 1'b0;
+      last_seen <= 1'b0;
+      in_ready  <= 1'b0;
     end else begin
-      last_seen     <= (last_seen || last_in) && !stream_end;
-      atom_in_ready <= (state_next == STREAM) && !(last_seen || last_in) && !stop
-                       && (west_count_next != 2'd2);
+      last_seen <= (last_seen || last_in) && !stream_end;
+      in_ready  <= (state_next == STREAM) && !(last_seen || last_in) && !stop
+                   && (west_count_next != 2'd2);
     end
   end
 
@@ -276,6 +280,10 @@ module pie_feeder
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // The rise of the reset finds the ready register at 0, as in the load
+  // unit.
+  ready_low_at_release : assert property (@(posedge clk) !rst_n |=> !in_ready);
+
   one_source : assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({control_valid, load_send, stream_issue}));
 

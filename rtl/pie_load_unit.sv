@@ -34,6 +34,7 @@ module pie_load_unit
 );
 
   logic       accept;
+  logic       ready;
   logic       write_valid;
   logic [9:0] write_index;
 
@@ -42,15 +43,18 @@ module pie_load_unit
   // --------------------------------------------------------------------------
   // The ready falls in the cycle START is performed. A record taken in that
   // cycle is written before the feeder's first read, which waits one cycle.
-  assign accept = load_valid && load_ready;
+  // The synchronized reset, which falls with rst_n, gates the port's ready,
+  // so that no record is taken at an edge that resets this unit.
+  assign load_ready = ready && rst_n;
+  assign accept     = load_valid && load_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_ready   <= 1'b0;
+      ready        <= 1'b0;
       write_valid  <= 1'b0;
       load_pointer <= '0;
     end else begin
-      load_ready  <= !(run_active || start);
+      ready       <= !(run_active || start);
       write_valid <= accept;
       if (load_restart) begin
         load_pointer <= '0;
@@ -86,6 +90,11 @@ module pie_load_unit
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // The rise of the reset finds the ready register at 0, so the gate passes
+  // only the reset's fall, and the path from the synchronizer to the port
+  // carries no transition that the port's budget has to meet.
+  ready_low_at_release : assert property (@(posedge clk) !rst_n |=> !ready);
+
   no_read_during_write : assert property (@(posedge clk) disable iff (!rst_n)
     write_valid |-> read_enable == '0);
 

@@ -58,8 +58,17 @@ module pie_reg_port
   localparam logic [REG_DATA_W-1:0] ID_VALUE             = 32'h5049_4502;
 
   logic                  request;
+  logic                  performed;
   logic                  acknowledge;
   logic                  acknowledge_sync;
+  logic                  acknowledge_rise;
+  logic                  ack_returned;
+  logic                  reset_held;
+  logic                  reset_taken;
+  logic                  reset_taken_late;
+  logic                  taken_returned;
+  logic                  taken_returned_late;
+  logic [2:0]            delivery;
   logic                  write_allowed;
   logic                  perform;
   logic                  write_perform;
@@ -78,21 +87,77 @@ module pie_reg_port
   // --------------------------------------------------------------------------
   // Request crossing into clk
   // --------------------------------------------------------------------------
-  // The request synchronizer and the acknowledge follow reg_req alone and
-  // take no reset, so an access pending over a reset of clk is performed
-  // once after the release and an acknowledged one stays acknowledged.
+  // The cfg_clk side decides what a reset of clk does to an access. Each
+  // reset of clk sets reset_held, and the cfg_clk side takes it at the edge
+  // at which reset_taken rises. An access whose reg_ack has risen by that
+  // edge is acknowledged, and reg_ack stays 1 until reg_req falls. Any other
+  // access is pending: reg_ack does not rise for the perform before the
+  // reset, and the access is performed again after the release. While
+  // reset_held is 1 the clk side mirrors that outcome from the synchronized
+  // reg_ack, and it clears reset_held once the cfg_clk side has taken the
+  // reset and the reset has released. No access is performed until the
+  // cfg_clk side has also seen reset_held fall, so that a second reset in
+  // that time is taken again.
   pie_sync u_request_sync (
     .clk      (clk),
     .data_in  (reg_req),
     .data_out (request)
   );
 
-  assign write_allowed = broadcast_idle && !clear_active && !unload_active;
-  assign perform       = request && !acknowledge && rst_n && (!reg_write || write_allowed);
-  assign write_perform = perform && reg_write;
+  pie_sync u_ack_return_sync (
+    .clk      (clk),
+    .data_in  (reg_ack),
+    .data_out (ack_returned)
+  );
+
+  pie_sync u_taken_return_sync (
+    .clk      (clk),
+    .data_in  (reset_taken),
+    .data_out (taken_returned)
+  );
 
   always_ff @(posedge clk) begin
-    acknowledge <= request && (acknowledge || perform);
+    taken_returned_late <= taken_returned;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end else if (taken_returned_late) begin
+      reset_held <= 1'b0;
+    end
+  end
+
+  assign write_allowed = broadcast_idle && !clear_active && !unload_active;
+  assign perform       = request && !performed && rst_n && !reset_held && !taken_returned_late
+                         && (!reg_write || write_allowed);
+  assign write_perform = perform && reg_write;
+
+  // A write that the tiles keep is acknowledged only once it has reached
+  // every tile: seven clk edges after the perform the last column's tables
+  // hold it, so a reset after the acknowledge finds it in every tile. Any
+  // other access is acknowledged at the edge that performs it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivery <= '0;
+    end else if (control_valid) begin
+      delivery <= 3'd7;
+    end else if (delivery != '0) begin
+      delivery <= delivery - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      performed   <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (reset_held) begin
+      performed   <= ack_returned;
+      acknowledge <= ack_returned;
+    end else begin
+      performed   <= performed || perform;
+      acknowledge <= acknowledge || (perform && !control_valid) || delivery == 3'd1;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -235,22 +300,37 @@ module pie_reg_port
   // --------------------------------------------------------------------------
   // Acknowledge crossing into cfg_clk
   // --------------------------------------------------------------------------
-  // The read data is taken when the synchronized acknowledge rises. It was
-  // written when the access was performed and stays until the next access,
-  // which cannot start before the acknowledge has fallen.
+  // The read data is taken when reg_ack rises. It was written when the
+  // access was performed and stays until the next access, which cannot
+  // start before the acknowledge has fallen. reg_ack rises only while no
+  // reset of clk is taken, and once risen it is held over such a reset
+  // until reg_req falls.
   pie_sync u_acknowledge_sync (
     .clk      (cfg_clk),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
 
+  pie_sync u_held_sync (
+    .clk      (cfg_clk),
+    .data_in  (reset_held),
+    .data_out (reset_taken)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    reset_taken_late <= reset_taken;
+  end
+
+  assign acknowledge_rise = !reg_ack && acknowledge_sync && !reset_taken && !reset_taken_late;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= acknowledge_sync;
-      if (acknowledge_sync && !reg_ack) reg_rdata <= read_data;
+      reg_ack <= acknowledge_rise
+                 || (reg_ack && (acknowledge_sync || (reg_req && (reset_taken || reset_taken_late))));
+      if (acknowledge_rise) reg_rdata <= read_data;
     end
   end
 

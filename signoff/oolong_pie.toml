@@ -122,6 +122,24 @@ to = ["u_reg_port.u_acknowledge_sync.stage_1"]
 reason = "the acknowledge passes the two flops of its synchronizer into cfg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.reset_held"]
+to = ["u_reg_port.u_held_sync.stage_1"]
+reason = "the flag of a clk reset passes the two flops of its synchronizer into cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.reg_ack"]
+to = ["u_reg_port.u_ack_return_sync.stage_1"]
+reason = "reg_ack passes the two flops of its return synchronizer into clk, where it sets the outcome of an access over a clk reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_held_sync.data_out"]
+to = ["u_reg_port.u_taken_return_sync.stage_1"]
+reason = "the cfg_clk side's mark of a taken clk reset passes the two flops of its return synchronizer into clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["reg_addr", "reg_wdata", "reg_write"]
 reason = "the host holds them from before reg_req rises until reg_ack; clk registers take them only when the synchronized request performs the access"

@@ -66,12 +66,16 @@ module oolong_pie_tb;
   end
 
   // The clk period comes from +period_ns, split into two whole-picosecond halves.
+  realtime clk_period    = 0.909;
+  realtime clk_rise_time = 0.0;
+
   initial begin : clk_source
     int period_ps;
     int high_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = int'(period_ns * 1000.0);
-    high_ps   = period_ps / 2;
+    period_ps  = int'(period_ns * 1000.0);
+    high_ps    = period_ps / 2;
+    clk_period = period_ps / 1000.0;
     forever begin
       #((period_ps - high_ps) / 1000.0) clk = 1'b1;
       #(high_ps / 1000.0) clk = 1'b0;
@@ -90,6 +94,8 @@ module oolong_pie_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  always @(posedge clk) clk_rise_time = $realtime;
 
   // Reset acted
   // Outputs are judged only once a reset has been applied for two edges of
@@ -590,11 +596,37 @@ module oolong_pie_tb;
   // ==========================================================================
   // Ports in the clk reset
   // ==========================================================================
+  // atom_in_ready and load_ready fall with rst_n, also with test_mode at 1,
+  // so that no record is taken at the edge that takes the reset (Oolong-PIE
+  // Interface, sections 5.1 and 5.3).
+
+  // Valids at the reset edge
+  bit reset_edge_atom_valid = 1'b0;
+  bit reset_edge_load_valid = 1'b0;
+
   always @(posedge clk) begin : reset_quiet
     if (clk_quiet && (atom_in_ready !== 1'b0 || load_ready !== 1'b0 ||
                       force_out_valid !== 1'b0 || unload_valid !== 1'b0))
       fail($sformatf("ports not quiet in the clk reset: atom_in_ready %b, load_ready %b, force_out_valid %b, unload_valid %b",
                      atom_in_ready, load_ready, force_out_valid, unload_valid));
+
+    if (clk_checks && !rst_n && clk_reset_edges == 0) begin
+      reset_edge_atom_valid = atom_in_valid === 1'b1;
+      reset_edge_load_valid = load_valid === 1'b1;
+      if (atom_in_ready !== 1'b0)
+        fail($sformatf("west: atom_in_ready %b at the edge that takes the clk reset, atom_in_valid %b, test_mode %b",
+                       atom_in_ready, atom_in_valid, test_mode));
+      if (load_ready !== 1'b0)
+        fail($sformatf("north: load_ready %b at the edge that takes the clk reset, load_valid %b, test_mode %b",
+                       load_ready, load_valid, test_mode));
+    end
+  end
+
+  always @(negedge rst_n) begin : ready_fall
+    #0.05;
+    if (clk_checks && (atom_in_ready !== 1'b0 || load_ready !== 1'b0))
+      fail($sformatf("readies did not fall with rst_n: atom_in_ready %b, load_ready %b, test_mode %b",
+                     atom_in_ready, load_ready, test_mode));
   end
 
   // ==========================================================================
@@ -1037,6 +1069,48 @@ module oolong_pie_tb;
     check_read(REG_STATUS, 32'd0, "STATUS after the unload");
   endtask
 
+  task automatic expect_zero_unload();
+    for (int i = 0; i < STORED_ATOMS; i++) begin
+      unload_expect.push_back('0);
+      unload_pending++;
+    end
+  endtask
+
+  // Polls STATUS until no run, clear or unload is in progress
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+    int          deadline;
+    deadline = cycle + 4 * STORED_ATOMS;
+    do begin
+      reg_read_word(REG_STATUS, status);
+      if (cycle > deadline) begin
+        fail($sformatf("register: STATUS still %h after %s", status, what));
+        break;
+      end
+    end while (status !== 32'd0);
+  endtask
+
+  // Stored atoms again from atom 0, as the load pointer stands after a reset
+  task automatic queue_loads(input int count);
+    for (int i = 0; i < count; i++) begin
+      load_queue.push_back(stored[i]);
+      load_pending++;
+    end
+  endtask
+
+  // Set 2 as set 1 with no pair kept: each result carries its record's
+  // index and a zero force
+  function automatic void derive_no_pair_set();
+    for (int i = 0; i < COUNT_FIELDS; i++) counts_2[i] = counts_1[i];
+    counts_2[COUNT_KEPT] = '0;
+    counts_2[COUNT_NEAR] = '0;
+    for (int i = 0; i < MAX_REGS; i++) regs_2[i] = regs_1[i];
+    for (int i = 0; i < count_of(1, COUNT_RECORDS); i++) begin
+      stream_2[i] = stream_1[i];
+      forces_2[i] = {result_index(forces_1[i]), 96'd0};
+    end
+  endfunction
+
   task automatic print_throughput(input int set, input string prefix);
     int     window;
     window = last_accept_cycle - first_accept_cycle + 1;
@@ -1078,6 +1152,11 @@ module oolong_pie_tb;
   task automatic assert_clk_reset();
     @(posedge clk);
     #0.31;
+    drop_clk_reset();
+  endtask
+
+  // rst_n falls now, and the bench drops what the reset abandons
+  task automatic drop_clk_reset();
     rst_n = 1'b0;
     shadow[REG_RUN] = '0;
     load_pointer = 0;
@@ -1101,25 +1180,67 @@ module oolong_pie_tb;
     rst_n = 1'b1;
   endtask
 
+  // Handshake at the reset edge
+  // Returns 0.31 ns into a cycle in which the port is ready and offered a
+  // record, which the next edge would take.
+  localparam int PORT_NONE  = 0;
+  localparam int PORT_WEST  = 1;
+  localparam int PORT_NORTH = 2;
+
+  task automatic wait_handshake(input int port);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      #0.31;
+      if (port == PORT_NONE) break;
+      if (port == PORT_WEST && atom_in_ready === 1'b1 && atom_valid_true && west_real) break;
+      if (port == PORT_NORTH && load_ready === 1'b1 && load_valid_true) break;
+      if (++waited > 2000) begin
+        fail($sformatf("no handshake on port %0d in 2000 cycles to reset on", port));
+        break;
+      end
+    end
+  endtask
+
+  // The ready itself is judged at the reset edge by reset_quiet
+  function automatic void check_handshake_offered(input int port, input string what);
+    if ((port == PORT_WEST && !reset_edge_atom_valid) || (port == PORT_NORTH && !reset_edge_load_valid))
+      fail($sformatf("%s: no record was offered at the reset edge, so the ready went unchecked", what));
+  endfunction
+
+  task automatic reset_on_handshake(input int port, input string what);
+    wait_handshake(port);
+    drop_clk_reset();
+    repeat (3) @(posedge clk);
+    release_clk_reset();
+    check_handshake_offered(port, what);
+  endtask
+
   // With test_mode at 1 rst_n reaches the registers straight from the pin,
   // so one edge with rst_n low resets the clk domain (Oolong-PIE Interface,
   // section 5.3). test_mode returns to 0 after the second edge that follows
   // the release, once the synchronizer has released too.
-  task automatic test_mode_reset();
-    logic [3:0] ports_before;
+  task automatic test_mode_reset(input int port = PORT_NONE);
+    logic [1:0] valids_before;
 
     @(posedge clk);
     #0.31;
     test_mode = 1'b1;
-    assert_clk_reset();
-    ports_before = {atom_in_ready, load_ready, force_out_valid, unload_valid};
+    wait_handshake(port);
+    valids_before = {force_out_valid, unload_valid};
+    drop_clk_reset();
 
-    // Outputs hold until the reset edge
+    // Readies 0 from the fall of rst_n, valids held until the reset edge
     @(negedge clk);
-    if ({atom_in_ready, load_ready, force_out_valid, unload_valid} !== ports_before)
-      fail($sformatf("ports changed before the reset edge with test_mode at 1: atom_in_ready, load_ready, force_out_valid, unload_valid %b, were %b",
-                     {atom_in_ready, load_ready, force_out_valid, unload_valid}, ports_before));
+    if ({atom_in_ready, load_ready} !== 2'b00)
+      fail($sformatf("readies not 0 from the fall of rst_n with test_mode at 1: atom_in_ready %b, load_ready %b",
+                     atom_in_ready, load_ready));
+    if ({force_out_valid, unload_valid} !== valids_before)
+      fail($sformatf("valids changed before the reset edge with test_mode at 1: force_out_valid, unload_valid %b, were %b",
+                     {force_out_valid, unload_valid}, valids_before));
     release_clk_reset();
+    check_handshake_offered(port, "test-mode reset");
 
     // Quiet from the reset edge, and the load port open from the next edge
     // on, also once test_mode is back at 0
@@ -1133,6 +1254,80 @@ module oolong_pie_tb;
         fail($sformatf("north: load_ready is not 1 at edge %0d after the test-mode reset, test_mode %b", edge_number, test_mode));
       if (edge_number == 2) test_mode = 1'b0;
     end
+  endtask
+
+  // Register access over a clk reset
+  // reg_ack after the third cfg_clk edge that follows the fall of rst_n
+  // tells the outcome: at 1 the access was acknowledged and is subject to the
+  // reset, at 0 it is pending and is performed once after the release
+  // (Oolong-PIE Interface, section 5.1).
+  localparam int  RESET_TAKEN_EDGES = 3;
+  localparam real CFG_PERIOD_NS     = 4.0;
+
+  // The host keeps reg_req up for a while after reg_ack, so that an
+  // acknowledged access that the block performs again after the release
+  // shows in its outcome.
+  localparam int  ACK_HOLD_EDGES    = 10;
+
+  // An idle access is performed at the third clk edge after reg_req rises.
+  // A reset 2.35 ns after reg_req falls just after that edge and is taken
+  // before the acknowledge reaches cfg_clk, so the access is pending.
+  localparam real FALL_AFTER_PERFORM_NS = 2.35;
+
+  // The request waits for a cfg_clk edge that puts the fall of rst_n 0.1 to
+  // 0.4 ns after a clk edge, ahead of the ready probe, and the clk edge that
+  // takes the reset 0.1 ns or more from any cfg_clk edge.
+  task automatic access_over_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                   input real fall_ns, output bit acknowledged, output logic [31:0] rdata);
+    real fall_phase;
+    real take_phase;
+    int  tries;
+
+    // Phase
+    tries = 0;
+    forever begin
+      @(posedge cfg_clk);
+      fall_phase = $realtime + HOST_SKEW_NS + fall_ns - clk_rise_time;
+      while (fall_phase >= clk_period) fall_phase -= clk_period;
+      take_phase = HOST_SKEW_NS + fall_ns - fall_phase + clk_period;
+      while (take_phase >= CFG_PERIOD_NS) take_phase -= CFG_PERIOD_NS;
+      if (fall_phase >= 0.1 && fall_phase <= 0.4 && take_phase >= 0.1 && take_phase <= CFG_PERIOD_NS - 0.1)
+        break;
+      if (++tries >= 40) begin
+        fail($sformatf("no cfg_clk edge in 40 gives a reset %0.2f ns after reg_req early in a clk cycle", fall_ns));
+        break;
+      end
+    end
+
+    // Request
+    #(HOST_SKEW_NS);
+    host_reading = !write;
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = wdata;
+
+    // Reset
+    #(fall_ns);
+    drop_clk_reset();
+    fork
+      begin
+        #(2.0 * clk_period);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // Outcome
+    repeat (RESET_TAKEN_EDGES) @(posedge cfg_clk);
+    #(HOST_SKEW_NS);
+    acknowledged = reg_ack;
+
+    wait_ack(1'b1);
+    rdata          = reg_rdata;
+    host_ack_cycle = cycle;
+    repeat (ACK_HOLD_EDGES) @(posedge cfg_clk);
+    drop_request();
+    wait_ack(1'b0);
   endtask
 
   task automatic assert_cfg_reset();
@@ -1440,22 +1635,27 @@ module oolong_pie_tb;
     int          release_cycle;
     int          mark_results;
     logic [31:0] near_earlier;
+    bit          acknowledged;
+    logic [31:0] data;
 
     read_case(1);
 
-    // Mid-pass, with a write held by the run and pending over the reset
+    // Mid-pass, with a write held by the run and pending over the reset, and
+    // rst_n falling in a cycle in which the west port takes a record
     prepare(1);
     start_run(1);
     wait_mark = run_accept_base + pass_end(1, 0) / 2 + 1;
     wait (accepted >= wait_mark);
     background_write(REG_CUTOFF_SQ, 32'h0001_2345);
     repeat (6) @(posedge cfg_clk);
-    assert_clk_reset();
+    wait_handshake(PORT_WEST);
+    drop_clk_reset();
     for (int i = 0; i < 8; i++) west_queue.push_back(junk_word(west_random));
     repeat (40) @(posedge clk);
     if (background_done) fail("register: the held write was acknowledged during the clk reset");
     release_clk_reset();
     release_cycle = cycle;
+    check_handshake_offered(PORT_WEST, "west, mid-pass reset");
     west_queue.delete();
     wait (background_done);
     if (background_ack < release_cycle) fail("register: the held write was acknowledged before the release");
@@ -1467,17 +1667,23 @@ module oolong_pie_tb;
     check_read(REG_NEAR_COUNT, 32'd0, "NEAR_COUNT after the reset");
 
     // UNLOAD performed by the clk side, reset before the acknowledge
+    // A CLEAR first sets every word to 0. The reset falls just after the
+    // perform, so the UNLOAD is pending and sends its 1,024 words once after
+    // the release; the port is held until then.
+    reg_write_word(REG_CONTROL, CMD_CLEAR);
+    wait_idle("the CLEAR ahead of the UNLOAD cut by the reset");
     unload_stall = 1'b1;
     unload_free  = 1'b1;
-    background_write(REG_CONTROL, CMD_UNLOAD);
-    do @(posedge clk); while (unload_valid !== 1'b1);
-    if (reg_ack === 1'b1) note("the UNLOAD was already acknowledged when rst_n fell");
-    assert_clk_reset();
+    access_over_reset(1'b1, REG_CONTROL, CMD_UNLOAD, FALL_AFTER_PERFORM_NS, acknowledged, data);
     unload_free = 1'b0;
-    repeat (30) @(posedge clk);
-    release_clk_reset();
+    if (acknowledged) begin
+      fail("register: an UNLOAD reset just after its perform was acknowledged, it must be pending");
+    end else begin
+      note("the UNLOAD cut by the reset was pending, with reg_ack 0 at the third cfg_clk edge after rst_n fell");
+      expect_zero_unload();
+    end
     unload_stall = 1'b0;
-    wait (background_done);
+    wait_unload();
     check_read(REG_STATUS, 32'd0, "STATUS after an UNLOAD cut by the reset");
 
     // START acknowledged, reset while the request is still up
@@ -1514,6 +1720,52 @@ module oolong_pie_tb;
     release_clk_reset();
     check_read(REG_ID, ID_VALUE, "ID read in the first cycle after the release");
     check_read(REG_RUN, 32'd0, "RUN after the second reset");
+
+    // Pending RUN write
+    access_over_reset(1'b1, REG_RUN, 32'h0000_0C07, FALL_AFTER_PERFORM_NS, acknowledged, data);
+    if (acknowledged) fail("register: a RUN write reset just after its perform was acknowledged, it must be pending");
+    note_write(REG_RUN, 32'h0000_0C07);
+    check_read(REG_RUN, 32'h0000_0C07, "RUN written pending over the reset");
+
+    // Pending RUN read
+    // RUN holds a value first, which the reset clears
+    reg_write_word(REG_RUN, 32'h0000_0C07);
+    access_over_reset(1'b0, REG_RUN, 32'd0, FALL_AFTER_PERFORM_NS, acknowledged, data);
+    if (acknowledged) fail("register: a RUN read reset just after its perform was acknowledged, it must be pending");
+    if (data !== 32'd0)
+      fail($sformatf("register: RUN read pending over the reset returned %h, expected 0, its value after the release", data));
+
+    // RUN write, reset 6 ns in
+    // rst_n falls after the perform and before reg_ack rises, but the edge
+    // that takes the reset is the one at which reg_ack rises: the write comes
+    // through acknowledged and cleared, though reg_ack was 0 when rst_n fell
+    // and when it rose again. The check follows reg_ack, as a host does.
+    access_over_reset(1'b1, REG_RUN, 32'h0000_0C07, 6.0, acknowledged, data);
+    note($sformatf("a RUN write with rst_n falling 6 ns after reg_req came through %s",
+                   acknowledged ? "acknowledged" : "pending"));
+    if (!acknowledged) note_write(REG_RUN, 32'h0000_0C07);
+    check_read(REG_RUN, acknowledged ? 32'd0 : 32'h0000_0C07, "RUN written with rst_n falling 6 ns after reg_req, as reg_ack told");
+
+    // Acknowledged RUN write
+    // reg_ack is seen before rst_n falls and the request stays up past the
+    // release: the write is subject to the reset and is not performed again.
+    raise_request(1'b1, REG_RUN, 32'h0000_0C07);
+    wait_ack(1'b1);
+    assert_clk_reset();
+    repeat (RESET_TAKEN_EDGES + 1) @(posedge cfg_clk);
+    release_clk_reset();
+    repeat (ACK_HOLD_EDGES) @(posedge cfg_clk);
+    if (reg_ack !== 1'b1) fail("register: a RUN write acknowledged before the clk reset lost reg_ack");
+    drop_request();
+    wait_ack(1'b0);
+    check_read(REG_RUN, 32'd0, "RUN written and acknowledged before the reset");
+
+    // Load handshakes at reset
+    queue_loads(64);
+    reset_on_handshake(PORT_NORTH, "north, clk reset");
+    queue_loads(64);
+    test_mode_reset(PORT_NORTH);
+    check_read(REG_LOAD_PTR, 32'd0, "LOAD_PTR after the loads cut by the resets");
 
     // Run on the stored atoms, tables and box kept over the resets, with
     // only the registers that the episodes changed written again
@@ -1567,9 +1819,50 @@ module oolong_pie_tb;
     finish_run(1);
     unload_and_check(1);
 
+    // Pending CLEAR
+    // The run left its sums in the memory, so words that a lost CLEAR leaves
+    // are not 0.
+    access_over_reset(1'b1, REG_CONTROL, CMD_CLEAR, FALL_AFTER_PERFORM_NS, acknowledged, data);
+    if (acknowledged) fail("register: a CLEAR reset just after its perform was acknowledged, it must be pending");
+    expect_zero_unload();
+    reg_write_word(REG_CONTROL, CMD_UNLOAD);
+    wait_unload();
+    check_read(REG_STATUS, 32'd0, "STATUS after the unload that follows a CLEAR cut by the reset");
+
+    // Kept setting over the reset
+    // rst_n falls 3 ns after reg_req, before the write has reached every
+    // tile. The case files hold results for the case's own cutoff alone, so
+    // the write is CUTOFF_SQ 0, which keeps no pair: every result must carry
+    // its record's index and a zero force.
+    access_over_reset(1'b1, REG_CUTOFF_SQ, 32'd0, 3.0, acknowledged, data);
+    if (acknowledged) fail("register: a CUTOFF_SQ write reset before it reached every tile was acknowledged");
+    note_write(REG_CUTOFF_SQ, 32'd0);
+    check_read(REG_CUTOFF_SQ, 32'd0, "CUTOFF_SQ written over the reset");
+    derive_no_pair_set();
+    reg_write_word(REG_RUN, run_value);
+    start_run(2);
+    finish_run(2);
+
+    // Kept setting acknowledged first
+    // The case's cutoff again, reset once reg_ack is seen, so the results of
+    // the next run, up to the second tester's reset, must be the case's.
+    raise_request(1'b1, REG_CUTOFF_SQ, reg_value(1, REG_CUTOFF_SQ));
+    wait_ack(1'b1);
+    assert_clk_reset();
+    repeat (RESET_TAKEN_EDGES + 1) @(posedge cfg_clk);
+    release_clk_reset();
+    repeat (ACK_HOLD_EDGES) @(posedge cfg_clk);
+    if (reg_ack !== 1'b1) fail("register: a CUTOFF_SQ write acknowledged before the clk reset lost reg_ack");
+    drop_request();
+    wait_ack(1'b0);
+    note_write(REG_CUTOFF_SQ, reg_value(1, REG_CUTOFF_SQ));
+    check_read(REG_CUTOFF_SQ, reg_value(1, REG_CUTOFF_SQ), "CUTOFF_SQ acknowledged before the reset");
+    reg_write_word(REG_RUN, run_value);
+
     // A second tester's reset, once near pairs flow, so that requests are
     // in the crossbar's center registers at the reset edge. The first one
-    // falls where the cluster case has none, early in its stream.
+    // falls where the cluster case has none, early in its stream. rst_n
+    // falls in a cycle in which the west port takes a record.
     start_run(1);
     forever begin
       near_earlier = near_before;
@@ -1580,7 +1873,7 @@ module oolong_pie_tb;
         break;
       end
     end
-    test_mode_reset();
+    test_mode_reset(PORT_WEST);
     check_read(REG_NEAR_COUNT, 32'd0, "NEAR_COUNT after a test-mode reset amid near pairs");
   endtask
 
