@@ -29,7 +29,9 @@ write_sdc -digits 4 $written
 # with the reference, which a plain number cannot follow. Each delay takes
 # the credit of its port's worst path, so that the port's worst slack stays
 # as it was. Where that path runs from a clock edge, its own figures must
-# give the same number.
+# give the same number. Only paths to the budget's own clock count: reg_req
+# also reaches clk through a max-delay bound, which is a path group of its
+# own and whose report would come first.
 proc path_rows {text} {
   set rows {}
   foreach {match incr time label} [regexp -all -inline -line \
@@ -55,7 +57,8 @@ proc plain_delay {direction side clock port value reference} {
   set late  [get_property $pin arrival_max_rise]
   if {$direction eq "input"} {
     with_output_to_variable text {
-      report_checks -from [get_ports $port] -path_delay $side -format full_clock_expanded -digits 4
+      report_checks -from [get_ports $port] -to [get_clocks $clock] -path_delay $side \
+        -format full_clock_expanded -digits 4
     }
     set arrival [expr {$side eq "max" ? $late : $early}]
   } else {

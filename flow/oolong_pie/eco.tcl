@@ -328,10 +328,27 @@ if {![info exists ::env(FLOW_PATCH)]} {
   # --------------------------------------------------------------------------
   # Data cells
   # --------------------------------------------------------------------------
+  # Cells on paths from the input ports keep SLVT where setup at SS lies
+  # within 50 ps of the floor. Flat timing counts the port budgets from the
+  # mean clk arrival of every register, the tiles' too, which lies 49 ps
+  # after the top's own mean, and there one LVT buffer took the east port's
+  # clock-gate enables 6 ps under zero.
+  set port_margin 50.0
+  set port_cells {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 5000 \
+                 -endpoint_path_count 1 -slack_max [expr {$setup_floor + $port_margin}]] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      dict set port_cells [get_full_name [$pin instance]] 1
+    }
+  }
+  puts "eco: [dict size $port_cells] cells on port paths within [expr {$setup_floor + $port_margin}] ps kept"
+
   set lvt_twins {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match *_ASAP7_75t_SL $master] || ![may_change $inst]} continue
+    if {[dict exists $port_cells [$inst getName]]} continue
     set twin [regsub {_SL$} $master _L]
     if {[get_lib_cells -quiet */$twin] eq ""} continue
     lappend lvt_twins [$inst getName] $twin
