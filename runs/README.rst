@@ -63,6 +63,16 @@ top sign-off, 1.2 second    sign-off       +15.5  0    +3.1   0         0    242
 tile sign-off, release 1.2  sign-off       +17.1  0    +7.7   0         0    21,453 die   signoff
 top sign-off, release 1.2   sign-off       +15.5  0    +3.1   0         0    242,377 die  signoff
 flat timing, release 1.2    both levels    +2.5   0    +8.5   \-        \-   \-           signoff
+top, crossing fix, no move  recovery       +23.9  0    +8.2   0         \-   242,377 die  reset_crossing
+top, every gate moved       recovery       +2.7   0    +9.0   0         \-   242,377 die  reset_crossing
+top, gates beyond 150 um    recovery       +15.6  0    +8.3   0         \-   242,377 die  reset_crossing
+top, RVT trunk choices      route          +7.7   0    +10.5  0         0    242,377 die  reset_crossing
+flat timing, RVT trunk      both levels    -6.2   \-   +8.5   \-        \-   \-           reset_crossing
+top, port cells kept        route          +4.3   0    +4.9   0         0    242,377 die  reset_crossing
+flat timing, cells kept     both levels    +4.3   0    +5.8   \-        \-   \-           reset_crossing
+tile sign-off, crossing     sign-off       +17.1  0    +7.7   0         0    21,453 die   signoff
+top sign-off, crossing      sign-off       +15.2  0    +5.8   0         0    242,377 die  signoff
+flat timing, crossing       both levels    +4.3   0    +5.8   \-        \-   \-           signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records
@@ -82,7 +92,8 @@ Record                          Subject
 ``tile-route-2.rst``            second routed tile, its views and sign-off
 ``top_signoff.rst``             whole top runs 1 to 3
 ``signoff.rst``                 whole sign-off runs of both levels, the
-                                closing run and the release run
+                                closing run, the release runs and the
+                                recording run after the reset crossing
 ``gatesim_reset.rst``           random-start runs and the bench's reset
 ``mutants.rst``                 surviving mutants of the top and their answers
 ``bench_time.rst``              the bench's running time and its cuts
@@ -95,4 +106,6 @@ Record                          Subject
 ``tile_recovery.rst``           the tile's recovery stage after route
 ``power.rst``                   release 1.2's levers, each step's power on the
                                 window, and the recording run's figures
+``reset_crossing.rst``          the register crossing and readys over a reset
+                                of clk, and the top laid out again for it
 ==============================  ===================================================

@@ -3,22 +3,22 @@ oolong_pie,bench_atoms_per_cycle,0.9808
 oolong_pie,bench_cycles,2088
 oolong_pie,bench_interactions_per_cycle,7.8161
 oolong_pie,bench_sorted_atoms_per_cycle,0.6333
-oolong_pie,bench_stream_end_ns,4050.96
-oolong_pie,bench_stream_start_ns,2153.88
-oolong_pie,cell_area_um2,7239.41
+oolong_pie,bench_stream_end_ns,4450.92
+oolong_pie,bench_stream_start_ns,2553.84
+oolong_pie,cell_area_um2,7240.89
 oolong_pie,core_area_um2,240252
 oolong_pie,die_area_um2,242377
-oolong_pie,excepted_endpoints,2724
-oolong_pie,exceptions,15
-oolong_pie,hold_slack_ns,0.00307
+oolong_pie,excepted_endpoints,4646
+oolong_pie,exceptions,18
+oolong_pie,hold_slack_ns,0.005828
 oolong_pie,max_delays_ns,17.454
-oolong_pie,own_power_mw,30.0779
+oolong_pie,own_power_mw,30.3908
 oolong_pie,period_ns,0.909
-oolong_pie,power_mw,297.4
-oolong_pie,setup_slack_ns,0.01545
-oolong_pie,synth_cells,28101
-oolong_pie,timed_endpoints,49126
-oolong_pie,wire_length_um,1.09582e+06
+oolong_pie,power_mw,297.713
+oolong_pie,setup_slack_ns,0.015249
+oolong_pie,synth_cells,27967
+oolong_pie,timed_endpoints,49178
+oolong_pie,wire_length_um,1.11482e+06
 oolong_pie_eco,bench_atoms_per_cycle,0.9808
 oolong_pie_eco,bench_cycles,2088
 oolong_pie_eco,bench_interactions_per_cycle,7.8161
@@ -40,8 +40,8 @@ pie_tile,bench_atoms_per_cycle,0.9808
 pie_tile,bench_cycles,2088
 pie_tile,bench_interactions_per_cycle,7.8161
 pie_tile,bench_sorted_atoms_per_cycle,0.6333
-pie_tile,bench_stream_end_ns,4050.96
-pie_tile,bench_stream_start_ns,2153.88
+pie_tile,bench_stream_end_ns,4450.92
+pie_tile,bench_stream_start_ns,2553.84
 pie_tile,cell_area_um2,13054.1
 pie_tile,core_area_um2,20685.4
 pie_tile,die_area_um2,21453.4
