@@ -2,4 +2,4 @@
 # load_ready_from_data.sed : load_ready taken from a bit of the load record
 # ============================================================================
 
-s/load_ready  <= !(run_active || start);/load_ready  <= !(run_active || start || load_data[0]);/
+s/ready       <= !(run_active || start);/ready       <= !(run_active || start || load_data[0]);/
