@@ -132,8 +132,7 @@ show the reset from the first rising edge of their clock after the pin
 falls (Oolong-PIE Interface, section 5). ``load_ready`` and
 ``atom_in_ready`` fall with ``rst_n``. A register access in progress over
 a reset of ``clk`` is either acknowledged before it or performed exactly
-once after the release, and ``reg_ack`` at the third rising edge of
-``cfg_clk`` after ``rst_n`` falls tells which (Oolong-PIE Interface,
+once after the release, and ``reg_ack`` tells which (Oolong-PIE Interface,
 section 5.1).
 
 With ``test_mode`` at 1 both synchronizers are bypassed and ``rst_n`` acts

@@ -125,10 +125,10 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 acknowledge each cross through two flops. With the block idle and ``clk``
 at its rated frequency, ``reg_ack`` rises 3 ``cfg_clk`` cycles after
 ``reg_req`` rises and falls 3 cycles after ``reg_req`` falls. A write of
-a register that the tiles keep (``CUTOFF_SQ``, ``NEAR_SQ``, the box
-bounds and the kernel tables) is acknowledged only once every tile holds
-it, 7 ``clk`` cycles after it is performed, so its ``reg_ack`` rises 2
-``cfg_clk`` cycles later than that of another access. ``cfg_clk``
+a register that the tiles keep (``CUTOFF_SQ``, ``NEAR_SQ``, both shifts,
+the box bounds and the kernel tables) is acknowledged only once every
+tile holds it, 7 ``clk`` cycles after it is performed, so its ``reg_ack``
+rises 2 ``cfg_clk`` cycles later than that of another access. ``cfg_clk``
 may stop between accesses. The ``clk`` domain needs it only for register
 accesses.
 
