@@ -136,9 +136,11 @@ module pie_reg_port
   // A write that the tiles keep is acknowledged only once it has reached
   // every tile: seven clk edges after the perform the last column's tables
   // hold it, so a reset after the acknowledge finds it in every tile. Any
-  // other access is acknowledged at the edge that performs it.
+  // other access is acknowledged at the edge that performs it. The wait is
+  // dropped with the request that started it, since a request given up in
+  // a reset of cfg_clk would otherwise end it for the next access.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !request) begin
       delivery <= '0;
     end else if (control_valid) begin
       delivery <= 3'd7;

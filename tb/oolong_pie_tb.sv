@@ -712,6 +712,13 @@ module oolong_pie_tb;
   bit          host_reading    = 1'b0;
   logic        reg_ack_before  = 1'b0;
   logic [31:0] reg_rdata_before = '0;
+  int          request_edges   = 0;
+
+  // A write that the tiles keep is acknowledged once every tile holds it,
+  // at the earliest 5 cfg_clk cycles after reg_req rises (Oolong-PIE
+  // Interface, section 4.1). The monitor sees reg_ack one edge after it
+  // rises, by which time reg_req has been seen at 5 edges.
+  localparam int KEPT_ACK_EDGES = 5;
 
   always @(posedge cfg_clk) begin : register_monitor
     if (cfg_checks && cfg_rst_n) begin
@@ -724,12 +731,17 @@ module oolong_pie_tb;
       if (reg_ack && reg_ack_before && host_reading && reg_rdata !== reg_rdata_before)
         fail($sformatf("register: reg_rdata changed from %h to %h while reg_ack is 1",
                        reg_rdata_before, reg_rdata));
+      if (reg_ack && !reg_ack_before && reg_req && reg_write && kept_register(reg_addr)
+          && request_edges < KEPT_ACK_EDGES)
+        fail($sformatf("register: write of kept register %h acknowledged %0d cfg_clk cycles after reg_req, before every tile holds it",
+                       reg_addr, request_edges));
       if (reg_ack && !reg_ack_before) progress_cycle = cycle;
     end
     if (cfg_quiet && (reg_ack !== 1'b0 || reg_rdata !== 32'd0))
       fail($sformatf("register: reg_ack %b and reg_rdata %h while cfg_rst_n is 0", reg_ack, reg_rdata));
     reg_ack_before   <= reg_ack;
     reg_rdata_before <= reg_rdata;
+    request_edges    <= reg_req ? request_edges + 1 : 0;
   end
 
   // Four-phase access: request with stable fields, wait for the acknowledge,
@@ -801,6 +813,13 @@ module oolong_pie_tb;
 
   function automatic bit write_only(input logic [11:0] address);
     return (address >= 12'h100 && address < 12'h108) || (address >= 12'h200 && address < 12'h220);
+  endfunction
+
+  // Registers that the tiles keep (Oolong-PIE Interface, section 4.2)
+  function automatic bit kept_register(input logic [11:0] address);
+    return (address >= REG_CUTOFF_SQ && address <= REG_NARROW_SHIFT) || write_only(address)
+           || (address >= REG_BOX_LO_X && address < REG_BOX_LO_X + 3)
+           || (address >= REG_BOX_HI_X && address < REG_BOX_HI_X + 3);
   endfunction
 
   // Value that an address must read while a run goes on, where the bench
@@ -1880,6 +1899,62 @@ module oolong_pie_tb;
   // --------------------------------------------------------------------------
   // reset_cfg: cfg_rst_n alone in mid-pass and mid-access
   // --------------------------------------------------------------------------
+  // Kept write given up in a cfg reset
+  // A CUTOFF_SQ write of the value it holds waits for a CLEAR, and the host
+  // gives it up in a reset of cfg_clk that falls 0.3 ns before the give-up
+  // edge and ends 1 ns after it. A NEAR_SQ write follows on the next edge.
+  // The clear ends about 59 cfg_clk cycles after the CLEAR's request, so the
+  // rounds put the give-up edge 58 to 60 cycles after it, each from eight clk
+  // phases. In some the clk side performs the held write in the last clk
+  // cycles before it sees the request fall, and the NEAR_SQ write must still
+  // wait for every tile (register monitor).
+  localparam int GIVE_UP_FIRST  = 58;
+  localparam int GIVE_UP_LAST   = 60;
+  localparam int GIVE_UP_PHASES = 8;
+
+  task automatic give_up_kept_write(input int give_up_edge, input int phase);
+    real         clk_phase;
+    realtime     clear_time;
+    logic [31:0] near_value;
+    int          edges;
+
+    // CLEAR from an edge at the round's clk phase
+    do begin
+      @(posedge cfg_clk);
+      clk_phase = $realtime - clk_rise_time;
+    end while (clk_phase < phase * clk_period / GIVE_UP_PHASES
+               || clk_phase >= (phase + 1) * clk_period / GIVE_UP_PHASES);
+    host_edge_time = $realtime;
+    clear_time     = $realtime;
+    reg_write_word(REG_CONTROL, CMD_CLEAR);
+
+    // Held write, given up
+    raise_request(1'b1, REG_CUTOFF_SQ, reg_value(1, REG_CUTOFF_SQ));
+    do @(posedge cfg_clk); while ($realtime < clear_time + (give_up_edge - 1) * CFG_PERIOD_NS - 0.1);
+    #(CFG_PERIOD_NS - 0.3);
+    cfg_rst_n = 1'b0;
+    drop_request();
+    #(1.0 - HOST_SKEW_NS);
+    cfg_rst_n = 1'b1;
+
+    // Next write
+    near_value = 32'h0000_1000 + 32'(give_up_edge * 16 + phase);
+    @(posedge cfg_clk);
+    host_edge_time = $realtime;
+    raise_request(1'b1, REG_NEAR_SQ, near_value);
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 100);
+    #(HOST_SKEW_NS);
+    reg_req = 1'b0;
+    wait_ack(1'b0);
+    note_write(REG_NEAR_SQ, near_value);
+    note($sformatf("NEAR_SQ written after a CUTOFF_SQ write given up %0d cfg_clk cycles after a CLEAR, clk phase %0d: reg_ack seen %0d edges after reg_req",
+                   give_up_edge, phase, edges));
+  endtask
+
   task automatic test_reset_cfg();
     int     mark_before;
     int     waited;
@@ -1961,6 +2036,15 @@ module oolong_pie_tb;
     check_read(REG_ID, ID_VALUE, "ID read in the first cycle after the release");
     check_read(REG_STATUS, 32'd0, "STATUS at the end");
     check_read(REG_NEAR_COUNT, near_total(1), "NEAR_COUNT after the cfg resets and unloads");
+
+    // Kept writes given up around the end of a clear
+    for (int give_up_edge = GIVE_UP_FIRST; give_up_edge <= GIVE_UP_LAST; give_up_edge++)
+      for (int phase = 0; phase < GIVE_UP_PHASES; phase++)
+        give_up_kept_write(give_up_edge, phase);
+    check_read(REG_CUTOFF_SQ, reg_value(1, REG_CUTOFF_SQ), "CUTOFF_SQ after the writes given up");
+    check_read(REG_NEAR_SQ, 32'h0000_1000 + 32'(GIVE_UP_LAST * 16 + GIVE_UP_PHASES - 1),
+               "NEAR_SQ after the writes that follow them");
+    check_read(REG_STATUS, 32'd0, "STATUS after the clears");
   endtask
 
   // ==========================================================================
