@@ -77,8 +77,9 @@ test or run that covers each.
        access whose ``reg_ack`` has risen by the edge that takes the reset
        is acknowledged, and any other is performed exactly once after the
        release. A write that the tiles keep is acknowledged only once every
-       tile holds it. An access that overlaps ``cfg_rst_n`` may have taken
-       effect, as the interface states.
+       tile holds it, by a wait that ends with its own request. An access
+       that overlaps ``cfg_rst_n`` may have taken effect, as the interface
+       states.
      - ``reset_clk`` and ``reset_cfg`` runs, each reset alone in mid-traffic
        and mid-access, with an access in the first cycle after release.
        ``reset_clk`` checks the pending outcome of a ``RUN`` write, a read,
@@ -86,6 +87,9 @@ test or run that covers each.
        acknowledged outcome of a ``RUN`` write, a ``START`` and a
        ``CUTOFF_SQ`` write, each at the registers and, for the commands and
        the kept setting, in the unloaded sums or the next run's results.
+       ``reset_cfg`` gives up a held kept write at the end of a clear and
+       writes another. Every run fails a kept write acknowledged fewer than
+       5 ``cfg_clk`` cycles after ``reg_req``.
    * - R6
      - Popping all eight tiles at once is a loop across 320 um of spine in
        one cycle. Registered, it releases one atom every two cycles.
