@@ -103,12 +103,11 @@ recording run (section 11) read 505.5, 392.5 and 328.1 ps. Its
 ``cfg_clk`` mean lies within 3 ps of 1.1's (+1.7, -0.4 and -2.7 ps); the
 register port's 2.0 ns budget counts from it.
 
-The mainline after release 1.2, with the reset crossing (Sign-off Runs,
-section 14), reads the ``clk`` mean at 514.8, 400.6 and 337.5 ps, within
-the 5 ps of 1.1's. Its ``cfg_clk`` mean is 162.3, 122.7 and 101.2 ps at
-SS, TT and FF, 61 ps after 1.1's at SS, because the ``cfg_clk`` tree now
-also reaches the crossing's synchronizer in the spine and is two levels
-deeper. A chip balanced to 1.1's ``cfg_clk`` arrival gains that much on
+The mainline after release 1.2 (Sign-off Runs, section 15) reads the
+``clk`` mean at 513.4, 400.6 and 336.7 ps, within the 5 ps of 1.1's. Its
+``cfg_clk`` mean is 159.0, 122.0 and 101.2 ps at SS, TT and FF, 58 ps
+after 1.1's at SS, because the ``cfg_clk`` tree now also reaches the
+reset crossing's synchronizer in the spine and is two levels deeper. A chip balanced to 1.1's ``cfg_clk`` arrival gains that much on
 the register port's inputs and loses it on ``reg_ack`` and ``reg_rdata``,
 out of their 2.0 ns budgets. No goal holds the ``cfg_clk`` arrival.
 

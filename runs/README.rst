@@ -73,6 +73,11 @@ flat timing, cells kept     both levels    +4.3   0    +5.8   \-        \-   \- 
 tile sign-off, crossing     sign-off       +17.1  0    +7.7   0         0    21,453 die   signoff
 top sign-off, crossing      sign-off       +15.2  0    +5.8   0         0    242,377 die  signoff
 flat timing, crossing       both levels    +4.3   0    +5.8   \-        \-   \-           signoff
+bench, kept write given up  RTL            \-     \-   \-     \-        \-   \-           kept_write_wait
+top, kept write's wait      route          +5.2   0    +9.9   0         0    242,377 die  kept_write_wait
+tile sign-off, kept write   sign-off       +17.1  0    +7.7   0         0    21,453 die   signoff
+top sign-off, kept write    sign-off       +15.6  0    +8.7   0         0    242,377 die  signoff
+flat timing, kept write     both levels    +5.2   0    +8.5   \-        \-   \-           signoff
 ==========================  =============  =====  ===  =====  ========  ===  ===========  =================
 
 2 Records
@@ -93,7 +98,8 @@ Record                          Subject
 ``top_signoff.rst``             whole top runs 1 to 3
 ``signoff.rst``                 whole sign-off runs of both levels, the
                                 closing run, the release runs and the
-                                recording run after the reset crossing
+                                recording runs after the reset crossing
+                                and the kept write's mend
 ``gatesim_reset.rst``           random-start runs and the bench's reset
 ``mutants.rst``                 surviving mutants of the top and their answers
 ``bench_time.rst``              the bench's running time and its cuts
@@ -108,4 +114,7 @@ Record                          Subject
                                 window, and the recording run's figures
 ``reset_crossing.rst``          the register crossing and readys over a reset
                                 of clk, and the top laid out again for it
+``kept_write_wait.rst``         the kept write's wait over a request given up
+                                in a reset of cfg_clk, and the top laid out
+                                again for it
 ==============================  ===================================================

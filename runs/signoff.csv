@@ -5,20 +5,20 @@ oolong_pie,bench_interactions_per_cycle,7.8161
 oolong_pie,bench_sorted_atoms_per_cycle,0.6333
 oolong_pie,bench_stream_end_ns,4450.92
 oolong_pie,bench_stream_start_ns,2553.84
-oolong_pie,cell_area_um2,7240.89
+oolong_pie,cell_area_um2,7302.2
 oolong_pie,core_area_um2,240252
 oolong_pie,die_area_um2,242377
 oolong_pie,excepted_endpoints,4646
 oolong_pie,exceptions,18
-oolong_pie,hold_slack_ns,0.005828
+oolong_pie,hold_slack_ns,0.008727
 oolong_pie,max_delays_ns,17.454
-oolong_pie,own_power_mw,30.3908
+oolong_pie,own_power_mw,30.3736
 oolong_pie,period_ns,0.909
-oolong_pie,power_mw,297.713
-oolong_pie,setup_slack_ns,0.015249
-oolong_pie,synth_cells,27967
+oolong_pie,power_mw,297.696
+oolong_pie,setup_slack_ns,0.015575
+oolong_pie,synth_cells,27953
 oolong_pie,timed_endpoints,49178
-oolong_pie,wire_length_um,1.11482e+06
+oolong_pie,wire_length_um,1.08929e+06
 oolong_pie_eco,bench_atoms_per_cycle,0.9808
 oolong_pie_eco,bench_cycles,2088
 oolong_pie_eco,bench_interactions_per_cycle,7.8161
